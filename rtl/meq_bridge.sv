@@ -1,0 +1,84 @@
+module meq_bridge (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 req,
+  input  logic                 write,
+  input  logic [3:0]           sram,
+  input  logic [7:0]           addr,
+  input  logic                 upper,
+  input  logic [31:0]          wdata,
+  input  logic [3:0]           wstrb,
+  output logic                 ack,
+  output logic [31:0]          rdata,
+  input  logic [9:0]           free,
+  input  logic [9:0][63:0]     sram_rdata,
+  output logic [9:0]           host_ce,
+  output logic                 host_we,
+  output logic [7:0]           host_addr,
+  output logic [63:0]          host_wdata
+);
+
+  logic [9:0]                  select;
+  logic                        start;
+  logic                        active_q;
+  logic                        ack_q;
+  logic [31:0]                 rdata_q;
+  logic [63:0]                 word;
+  logic [31:0]                 half_word;
+  logic [31:0]                 merged;
+
+  always_comb begin
+    for (int k = 0; k < 10; k++) begin
+      select[k] = sram == 4'(k);
+    end
+  end
+
+  // read at the start edge, write back at the next one
+  assign start = req & ~ack_q & ~active_q & |(select & free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      ack_q <= 1'b0;
+    end else begin
+      active_q <= start;
+      if (active_q) begin
+        ack_q <= 1'b1;
+      end else if (!req) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  // addressed word, and the strobed bytes merged into its addressed half
+  always_comb begin
+    word = '0;
+    for (int k = 0; k < 10; k++) begin
+      if (select[k]) begin
+        word = sram_rdata[k];
+      end
+    end
+  end
+
+  assign half_word = upper ? word[63:32] : word[31:0];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      merged[8*b +: 8] = wstrb[b] ? wdata[8*b +: 8] : half_word[8*b +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active_q) begin
+      rdata_q <= half_word;
+    end
+  end
+
+  assign host_ce = select & {10{start | (active_q & write)}};
+  assign host_we = active_q;
+  assign host_addr = addr;
+  assign host_wdata = upper ? {merged, word[31:0]} : {word[63:32], merged};
+  assign ack = ack_q;
+  assign rdata = rdata_q;
+
+endmodule

@@ -1,0 +1,10 @@
+module meq_clkmux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  assign clk_out = sel ? clk1 : clk0;
+
+endmodule
