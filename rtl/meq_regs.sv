@@ -104,6 +104,8 @@ module meq_regs #(
   logic                        load_cmd_q;
   logic                        snap_cmd_q;
   logic                        interval_cmd_q;
+  logic                        qtr_command;
+  logic                        qtr_refused;
 
   // address spaces
   assign word = req_addr[6:2];
@@ -144,7 +146,7 @@ module meq_regs #(
     req_rdata = '0;
     if (reg_space) begin
       req_done = 1'b1;
-      req_slverr = ~reg_hit;
+      req_slverr = ~reg_hit | qtr_refused;
       req_rdata = reg_value;
     end else if (lane_space) begin
       req_done = req_write | (lane_count_q == 2'd3);
@@ -161,8 +163,13 @@ module meq_regs #(
     end
   end
 
+  // A command for the quarter domain while it is in reset is refused with SLVERR, so that no
+  // command is taken while the logic behind it cannot act on it.
+  assign qtr_command = (word == ADDR_REC_CTRL) | (word == ADDR_REC_RELEASE) | (word == ADDR_TAP_CTRL) | (word == ADDR_SNAP_INTERVAL);
+  assign qtr_refused = req_write & qtr_command & ~qtr_rst_n;
+
   // register writes ignore the strobes
-  assign reg_write = req_valid & req_write & reg_space;
+  assign reg_write = req_valid & req_write & reg_space & ~qtr_refused;
   assign restart_write = reg_write & (word == ADDR_CTRL) & req_wdata[0];
 
   always_ff @(posedge clk) begin
