@@ -118,9 +118,10 @@ Playback
 
 A lane accepts a sample at a ``clk_core`` edge at which ``pb_valid`` and
 ``pb_ready`` are both 1. ``pb_data`` is a Q1.9 sample. The source keeps the
-sample on ``pb_data`` until it is accepted. ``pb_ready`` is 1 whenever the
-lane's core domain is out of reset and all eight ``pb_ready`` bits change on
-the same edge.
+sample on ``pb_data`` until it is accepted. ``pb_ready`` is the output of
+the lane's core reset stage, the register that also holds the lane's core
+logic in reset. It is 1 whenever that logic is out of reset, and all eight
+``pb_ready`` bits change on the same edge.
 
 All eight ``pb_valid`` bits must be equal in every cycle. This is a rule of
 the interface, because the lanes have no buffers to realign their streams. A
@@ -183,16 +184,25 @@ H+2                                                   A write updates register `
 H+3    captures ``cfg_rdata``
 ====== ============================================== ==================================================
 
-A write to register 63 (``RESTART``) clears the lane's NCO accumulator at the
-first ``clk_core`` edge after ``H+1`` and starts a new segment. ``cfg_rdata``
-carries no meaning in cycles that do not follow a read.
+A write to register 63 (``RESTART``) sets the lane's restart register at
+``H+2`` for one ``clk_half`` cycle. The NCO accumulator is cleared at the
+first ``clk_core`` edge after ``H+2``, which starts a new segment. The sample
+that passes the trim output register on that edge still uses the old count,
+and the next one is sample 0. Only the first ``clk_core`` cycle of the
+restart register clears the accumulator, so restart writes in two
+consecutive ``clk_half`` cycles count as one.
+
+``cfg_rdata`` loads on every ``clk_half`` edge from the address registered
+at the edge before, so it carries no meaning in cycles that do not follow a
+read.
 
 Tap bus
 -------
 
 The tap manager drives the tap bus on ``clk_qtr``. ``tap_we`` is one bit per
 lane, and the other inputs may be shared. ``tap_addr`` selects tap word ``t``
-from 0 to ``NTAPS - 1``.
+from 0 to ``NTAPS - 1``. Addresses ``NTAPS`` to 3 read as 0, and writes to
+them are ignored.
 
 ====== ============================================== ==================================================
 Edge   Top                                            Lane
@@ -211,8 +221,9 @@ Q+3    captures ``tap_rdata``
 A write sets ``acc_{o,t} = {tap_wdata[12o+11:12o], 12'b0}`` for every output
 ``o`` of the addressed word, and the new taps reach the coefficient registers
 one ``clk_core`` cycle after ``Q+2``. A read whose address is driven one cycle
-after ``tap_snap`` or later returns the new snapshot. The shadow's contents
-are undefined before the first snapshot.
+after ``tap_snap`` or later returns the new snapshot. ``tap_rdata`` loads on
+every ``clk_qtr`` edge. Neither it nor the shadow is reset, so both are
+undefined before the first snapshot.
 
 Equalized output
 ----------------
@@ -234,7 +245,9 @@ Address map
 ===========
 
 Addresses are byte addresses of 32-bit registers. Bits 1 and 0 of the address
-are ignored.
+are ignored. The mapped addresses are the seventeen top registers below in
+0x0000 to 0x007F, the lane configuration from 0x1000 to 0x18FF and the SRAM
+windows from 0x8000 to 0xCFFF.
 
 ========================= ================ ====== ========== ================================
 Address                   Name             Access Reset by   Content
@@ -263,8 +276,9 @@ Address                   Name             Access Reset by   Content
 
 A write to the broadcast range writes register ``r`` of all eight lanes on
 the same edge, and a read there returns lane 0's register. Every other
-address is unmapped. Bits not listed in a register read as 0 and ignore
-writes. Write-only registers read as 0.
+address, including the unlisted words between 0x0000 and 0x007F, is
+unmapped. Bits not listed in a register read as 0 and ignore writes.
+Write-only registers read as 0.
 
 Top registers
 =============
@@ -280,7 +294,8 @@ ntaps  15:8  RO     NTAPS    taps per MIMO FIR (2 or 3)
 code   31:16 RO     0x4D45   engine code
 ====== ===== ====== ======== ====================================
 
-The register reads 0x4D45_0301 at ``NTAPS`` 3.
+The register reads 0x4D45_0201 at ``NTAPS`` 2 and 0x4D45_0301 at
+``NTAPS`` 3.
 
 CTRL (0x0004)
 -------------
@@ -292,6 +307,14 @@ restart  0    WO     0     Writing 1 broadcasts a lane restart (``RESTART`` in e
                            lane), clears the mismatch flag and clears the packing group
                            counter
 ======== ==== ====== ===== ============================================================
+
+For a write whose last handshake is at ``clk_half`` edge ``H0``, the top's
+configuration bus carries a broadcast write to register 63 from ``H0+1``, so
+every lane's NCO accumulator is cleared at the first ``clk_core`` edge after
+``H0+3``. The mismatch flag and the packing group counter are cleared at the
+``clk_core`` edge that coincides with ``H0+2``. A mismatch detected at that
+edge sets the flag again, and the sample on ``eq_data`` in the cycle before
+that edge is not recorded.
 
 STATUS (0x0008)
 ---------------
@@ -320,7 +343,14 @@ mismatch     5    W1C    0     the mismatch flag was set
 ============ ==== ====== ===== =====================================================
 
 An event sets its bit, and writing 1 clears it. If an event and a clearing
-write meet in the same cycle, the bit stays set.
+write meet at the same edge, the bit stays set. The recorder and the tap
+manager report each event as a pulse of one ``clk_qtr`` cycle from the
+``clk_qtr`` edge of the event, and ``IRQ_STATUS`` takes it at the
+``clk_half`` edge 2 ns after that edge. The ``mismatch`` bit is set at a
+``clk_half`` edge at which the mismatch flag is seen set after it was seen
+clear at the edge before. The first ``clk_half`` edge after the half reset
+stage releases only samples the flag, so a flag that is already set by then
+raises no event.
 
 IRQ_ENABLE (0x0010)
 -------------------
@@ -331,8 +361,8 @@ Field  Bits Access Reset Meaning
 enable 5:0  RW     0     one enable per ``IRQ_STATUS`` bit
 ====== ==== ====== ===== =======================================================
 
-``axi_irq`` is a register that holds the OR of the enabled status bits. It
-is high one ``clk_half`` cycle after a bit is set while enabled.
+``axi_irq`` is a register that holds the OR of the enabled status bits, so it
+follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``clk_half`` cycle later.
 
 ERR_CTRL (0x0020)
 -----------------
@@ -363,6 +393,11 @@ Field Bits Access Reset Meaning
 level 15:0 RW     0     slicer level ``A``, UQ5.11, decisions at ``+-A`` and ``+-3A``
 ===== ==== ====== ===== =============================================================
 
+The error unit chooses between the inner and the outer decision in its first
+stage and forms the decision ``A`` or ``3A`` in its second. A sample that is
+between the two stages when ``ERR_LEVEL`` changes is therefore sliced with
+the old level and given the magnitude of the new one.
+
 ERR_SWITCH (0x002C)
 -------------------
 
@@ -385,9 +420,11 @@ count  15:0 RO     0     valid error broadcasts since the quarter reset,
                          saturating at 0xFFFF
 ====== ==== ====== ===== ==========================================================
 
-Mode 2 keeps a count of its own, which starts at 0 whenever
-``ERR_CTRL.adapt_en`` is set and saturates at 0xFFFF. A broadcast uses CMA
-while that count is below ``ERR_SWITCH`` and LMS after that.
+Modes 2 and 3 use a second count of valid broadcasts, which is held at 0
+while ``ERR_CTRL.adapt_en`` is 0 and during a quarter reset, and saturates at
+0xFFFF. A broadcast uses CMA while that count is below ``ERR_SWITCH`` and LMS
+after that, so the first ``ERR_SWITCH`` broadcasts after adaptation is
+enabled use CMA. ``ERR_COUNT`` is cleared only by the quarter reset.
 
 REC_CTRL (0x0040)
 -----------------
@@ -410,9 +447,10 @@ Field Bits Access Reset Meaning
 decim 15:0 RW     0     one group in ``decim + 1`` is written
 ===== ==== ====== ===== =====================================
 
-The recorder writes while it is active and ``enable`` is 1. Of the complete
-groups taken in that time, the first and every ``(decim + 1)``-th after it
-are written.
+The recorder takes complete groups while it is active and ``enable`` is 1.
+Of the groups taken since the last ``start``, the first and every
+``(decim + 1)``-th after it are written. A new ``decim`` applies from the
+next written group on.
 
 REC_STATUS (0x0048)
 -------------------
@@ -428,12 +466,19 @@ active    4     RO     0     the recorder is active
 address   15:8  RO     0     address of the next word to be written
 ========= ===== ====== ===== ======================================================
 
-After address 255 of a bank is written, the bank's full flag is set. If the
-other bank is not full, recording continues there at address 0. Otherwise
-the recorder sets ``overflow`` and becomes inactive, and only a new ``start``
-resumes it. A release written in the cycle in which the other bank fills
-counts, so recording continues. The recorder is active from a ``start`` until
-an overflow or a quarter reset.
+The recorder acts on ``clk_qtr`` edges. At an edge ``Q`` at which a group is
+pending, it takes the group if it is active and ``enable`` is 1. A group
+taken at ``Q`` is written at ``Q+1``, and ``REC_STATUS`` changes at ``Q``.
+At the edge at which the recorder acts on a ``start``, it takes no group.
+
+When the group for address 255 of a bank is taken, the bank's full flag is
+set. If the other bank is not full, recording continues there at address 0.
+Otherwise the recorder sets ``overflow`` and becomes inactive, and only a new
+``start`` resumes it. After an overflow ``address`` reads 0 and ``bank``
+shows the bank that filled last. A release of the other bank that reaches
+the recorder at that same edge counts, so recording continues. A release of
+a bank at the edge at which its own full flag is set has no effect. The
+recorder is active from a ``start`` until an overflow or a quarter reset.
 
 REC_RELEASE (0x004C)
 --------------------
@@ -453,15 +498,37 @@ Field  Bits  Access Reset Meaning
 ====== ===== ====== ===== ============================================================
 load   0     WO     0     writing 1 loads preset set ``set`` into all lanes
 snap   1     WO     0     writing 1 takes a snapshot into slot ``slot``
-set    11:8  WO     0     preset set, 0 to 13 at ``NTAPS`` 3, 0 to 15 at ``NTAPS`` 2
+set    11:8  WO     0     preset set, 0 to 15 at ``NTAPS`` 2, 0 to 13 at ``NTAPS`` 3
 slot   19:16 WO     0     snapshot slot, 0 to 11
 ====== ===== ====== ===== ============================================================
 
-The tap manager takes one command at a time. A command while it is busy,
-with both ``load`` and ``snap`` set, or with a set or slot out of range, is
-ignored and sets ``TAP_STATUS.error``. An accepted command clears it. An
-automatic snapshot that falls due while a command runs waits until the tap
-manager is idle and no host command arrives in that cycle.
+The tap manager takes one command at a time. A command is ignored and sets
+``TAP_STATUS.error`` if the tap manager is busy, if ``load`` and ``snap`` are
+both 1, if ``set`` lies beyond the preset SRAM or if ``slot`` is 12 or more.
+At ``NTAPS`` 2 all sixteen sets fit in the SRAM, and at ``NTAPS`` 3 sets 14
+and 15 do not. An accepted command clears ``error``, and a write with
+neither ``load`` nor ``snap`` changes nothing.
+
+With ``S0`` the ``clk_qtr`` edge at which a command is accepted, the tap
+manager works as follows, with tap word ``k`` of a set as defined in Tap
+words and tap sets.
+
+================== ================================== ==================================
+Edge               Preset load                        Snapshot
+================== ================================== ==================================
+S0                 accepted, ``busy`` rises           accepted, ``busy`` rises,
+                                                      ``tap_snap`` driven
+S0+2                                                  every lane copies its applied taps
+                                                      into its shadow
+S0+k+2             tap word ``k`` on the tap bus
+S0+k+4             tap word ``k`` in the lane's
+                   accumulators
+S0 + 8 x NTAPS + 1 ``busy`` falls, ``preset_done``
+                   event (S0+17 at ``NTAPS`` 2)
+S0 + 8 x NTAPS + 3 last tap word in the accumulators  last SRAM word written, ``busy``
+                                                      falls, ``snap_done`` event (S0+19
+                                                      at ``NTAPS`` 2)
+================== ================================== ==================================
 
 TAP_STATUS (0x0064)
 -------------------
@@ -484,8 +551,15 @@ interval  15:0 RW     0     0 off. Otherwise a snapshot is taken after every ``i
                             valid error broadcasts, into slots 0, 1 and on to 11
 ========= ==== ====== ===== ==============================================================
 
-Writing ``SNAP_INTERVAL`` restarts the sequence at slot 0 and clears
-``auto_done``.
+While ``interval`` is not 0, the tap manager counts valid error broadcasts
+until twelve automatic snapshots have started. When the count reaches
+``interval``, it restarts from 0 and the tap manager requests a snapshot into
+the next slot. The request waits while the tap manager is busy, and a host
+command that arrives at the same edge goes first. A request that falls due
+while the previous one still waits merges into it. ``auto_done`` is set when
+the snapshot into slot 11 finishes. Writing ``SNAP_INTERVAL`` clears the
+count, a waiting request and ``auto_done``, and restarts the sequence at slot
+0. A snapshot that is already running completes.
 
 Lane configuration registers
 ============================
@@ -566,9 +640,10 @@ Tap word ``t`` of a lane holds the four taps of tap position ``t``, with
 2 YI and 3 YQ. A tap set holds the tap words of all lanes, word ``k = lane x
 NTAPS + t``. The words are packed little-endian into a bit string ``B``, with
 tap word ``k`` in ``B[48k+47:48k]``, and SRAM word ``j`` of the set holds
-``B[64j+63:64j]``. A set takes ``6 x NTAPS`` SRAM words, and set ``s`` (or
-snapshot slot ``s``) starts at SRAM address ``6 x NTAPS x s``. Four tap words
-fill three SRAM words, as follows for the first group.
+``B[64j+63:64j]``. A set takes ``6 x NTAPS`` SRAM words, 12 at ``NTAPS`` 2,
+and set ``s`` (or snapshot slot ``s``) starts at SRAM address
+``6 x NTAPS x s``. Four tap words fill three SRAM words, as follows for the
+first group.
 
 ========= ============================================================
 Tap word  SRAM bits
@@ -589,28 +664,89 @@ AXI4-Lite behaviour
 ===================
 
 The slave implements AXI4-Lite with a 16-bit address and 32-bit data, without
-the protection signals. It handles one write and one read at a time. A
-mapped access completes with OKAY (``0b00``). An access to an unmapped
-address completes with SLVERR (``0b10``), a read of it returns 0, and a write
-to it changes nothing. A write to a read-only register is ignored and
-completes with OKAY.
+the protection signals. A mapped access completes with OKAY (``0b00``). An
+access to an unmapped address completes with SLVERR (``0b10``) and changes
+nothing. Every read that completes with SLVERR returns 0. A write to a
+read-only register completes with OKAY and changes nothing. Register and lane
+configuration writes take the whole 32-bit word and ignore ``axi_wstrb``, and
+only the SRAM windows merge by byte strobe.
 
-.. pending: response latency of register, lane configuration and SRAM window accesses in clk_half cycles
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are 1 while the top's
+half reset stage is inactive and their channel holds no transfer. The write
+address and write data channels are accepted independently and in either
+order. Each holds its transfer until the write response is handshaked, and
+the read address channel holds its transfer until the read data are
+handshaked. The channel's ready rises in the cycle after that handshake.
 
-The write address and write data channels are accepted independently, and
-each holds one transfer until the write's response is taken. Register and
-lane configuration writes take the whole 32-bit word and ignore
-``axi_wstrb``. A lane configuration access
-travels over the configuration bus and completes after the lane's read data
-return. An SRAM window access waits for the bridge, and the bridge waits while
-a unit uses that SRAM.
+The slave performs one access at a time. When a complete write and a read
+wait in the same cycle, the write runs first, and the read starts in the
+cycle after the write response rises. A read that has started always
+finishes before a later write. A read whose address is handshaked at the same
+edge as the last channel of a write, or later, therefore returns the written
+value.
 
-When a read and a write are presented in the same cycle, the slave performs
-the write first. A read presented in the same cycle as a write, or later,
-therefore returns the written value.
+Access timing
+-------------
+
+``H0`` is the ``clk_half`` edge at which the last of the write address and
+write data, or the read address, is handshaked. For an access that runs at
+once, the response rises as follows.
+
+=================================== ====================== ===============================================
+Access                              Response rises at      Effect
+=================================== ====================== ===============================================
+Top register or unmapped address    ``H0+1``               A register write takes effect at ``H0+1``.
+Lane configuration write            ``H0+1``               The configuration bus loads at ``H0+1``, and
+                                                           the lane register changes at ``H0+3``.
+Lane configuration read             ``H0+4``               The value is the lane register as it stands
+                                                           before ``H0+3``.
+SRAM window, SRAM free              ``H0+5`` if ``H0`` is  The word is read at ``X`` and written back at
+                                    a ``clk_qtr`` edge,    ``X+1``, as described below.
+                                    else ``H0+6``
+SRAM window or quarter-domain       ``H0+1``, SLVERR       None.
+command, quarter domain in reset
+=================================== ====================== ===============================================
+
+If the write address, the write data and a read address of two register
+accesses are all handshaked at ``H0``, ``axi_bvalid`` rises at ``H0+1`` and
+``axi_rvalid`` at ``H0+2``.
+
+For an SRAM window access, the register file raises the bridge request at
+``H0+1``. The bridge starts the access at the first ``clk_qtr`` edge ``X`` at
+which the request is high and the SRAM is free at ``X`` and at ``X+1`` (see
+Requests that meet). It reads the word at ``X``, writes the merged word back
+at ``X+1`` if the access is a write, and raises its acknowledge at ``X+1``.
+The response rises at the first ``clk_half`` edge after ``X+1``, and the
+request falls at the same edge. The acknowledge falls at the next
+``clk_qtr`` edge, and the next request waits until it is low. If the top's
+quarter reset stage is active at ``H0+1``, the access completes at once with
+SLVERR. If the stage becomes active while the access waits, the access
+completes with SLVERR at the next ``clk_half`` edge, unless the acknowledge
+is seen at that edge, in which case it completes with OKAY.
+
+Commands to the quarter domain
+------------------------------
+
+Writes to ``REC_CTRL``, ``REC_RELEASE``, ``TAP_CTRL`` and ``SNAP_INTERVAL``
+carry commands to the recorder and the tap manager. The register file holds a
+command until the next ``clk_half`` edge that is also a ``clk_qtr`` edge, so
+the unit acts on it at the first ``clk_qtr`` edge after ``H0+1``, which is
+``H0+2`` or ``H0+3``. A read of ``REC_STATUS`` or ``TAP_STATUS`` whose
+response rises at ``H0+4`` or later shows the effect of the command, and an
+earlier read may not. The values of ``REC_CTRL.enable``, ``REC_DECIM``,
+``SNAP_INTERVAL`` and the ``ERR_`` registers are read by the quarter domain
+directly from ``H0+1``.
+
+A write to ``REC_CTRL``, ``REC_RELEASE``, ``TAP_CTRL`` or ``SNAP_INTERVAL``
+while the top's quarter reset stage is active completes with SLVERR and has
+no effect, since the logic behind it is in reset. ``STATUS.qtr_reset`` shows
+that state.
 
 Requests that meet
 ==================
+
+``H0`` is the handshake edge of the access, as in Access timing, and ``X`` is
+the ``clk_qtr`` edge at which the bridge would start an SRAM window access.
 
 .. list-table::
    :header-rows: 1
@@ -619,17 +755,25 @@ Requests that meet
    * - Requests
      - Outcome
    * - Host and recorder on a record SRAM
-     - The recorder goes first and the host's access waits. A host write
-       needs one read cycle and the following write cycle without a recorder
-       access. While the recorder writes that bank in every quarter cycle
-       (``REC_DECIM`` 0 and no gaps in the stream), the host waits until the
-       bank switches or recording stops.
+     - The recorder goes first. A bank is busy at ``X`` if the recorder
+       writes it at ``X`` or takes a group at ``X`` to write at ``X+1``, and
+       the host's access, read or write, starts only at an edge at which its
+       bank is not busy. It waits with no time-out. The wait is bounded by
+       the time the bank takes to fill, because the recorder then switches
+       banks or stops. With ``REC_DECIM`` 0 or 1 and no gaps in the stream,
+       the bank being written is busy at every edge.
    * - Host and tap manager on the preset or snapshot SRAM
-     - The tap manager goes first. The host's access waits until no command
-       runs, is pending or falls due, so it waits for the whole of a preset
-       load or snapshot.
+     - The tap manager goes first. Both ``u_preset`` and ``u_snap`` are
+       closed to the host while a command runs, and while a host command or
+       an automatic snapshot request waits, whichever SRAM the command uses.
+       The host's access therefore waits for the whole of a preset load or
+       snapshot.
    * - AXI read and write in the same cycle
-     - The write is performed first.
+     - The write is performed first. If the write's two channels and the
+       read are all handshaked at ``H0``, ``axi_bvalid`` rises at ``H0+1``
+       and ``axi_rvalid`` at ``H0+2`` for register accesses.
+   * - AXI write complete while a read runs
+     - The read finishes first.
    * - Preset write and adaptation update on one tap
      - The tap write wins in its cycle, and later updates add to the preset
        value. To load a preset without updates, clear ``ERR_CTRL.adapt_en``
@@ -639,30 +783,48 @@ Requests that meet
        (``Q+2`` of the tap bus). An update at that edge is not included.
    * - Configuration written while data flow
      - Each stage uses the new value from the ``clk_core`` edge after the
-       write reaches the lane (``H+2``). Samples in the pipeline at that
+       lane register changes (``H0+3``). Samples in the pipeline at that
        moment, at most 23 between the capture and ``eq_data``, may be
        processed partly with the old values. A broadcast write changes all
        lanes on the same edge. A change of ``NCO_FREQ`` continues from the
        accumulator's value, so the phase stays continuous.
+   * - ``ERR_LEVEL`` written while samples are in the error unit
+     - A sample between the error unit's two stages is sliced with the old
+       level and given the magnitude of the new one.
    * - Restart during traffic
-     - The lanes' NCO accumulators restart on the same ``clk_core`` edge.
-       The first sample that reaches the NCO stage after that edge is sample
-       0 of the new segment, so which sample of the stream it is depends on
-       when the write lands. For a defined first sample, restart while no
-       sample flows. The mismatch flag and the packing
+     - The lanes' NCO accumulators restart on the same ``clk_core`` edge
+       (see CTRL). The first sample that reaches the NCO stage after that
+       edge is sample 0 of the new segment, so which sample of the stream it
+       is depends on when the write lands. For a defined first sample,
+       restart while no sample flows. The mismatch flag and the packing
        group counter are cleared, and the samples of an incomplete group are
        dropped from the record.
-   * - Restart and unequal ``ps_valid`` in the same cycle
+   * - Restart and unequal ``ps_valid`` at the edge that clears the flag
      - The mismatch flag stays set.
    * - Tap manager command while busy
      - The command is ignored and ``TAP_STATUS.error`` is set.
+   * - Host command and a waiting automatic snapshot at the same edge
+     - The host command goes first, and the automatic snapshot waits until
+       the tap manager is idle again.
+   * - Automatic snapshot falling due while the previous request waits
+     - The two requests merge into one snapshot.
    * - ``REC_CTRL.start`` while recording
      - Recording continues at bank A, address 0, with the flags cleared. A
-       group that completes in the cycle of the start is not taken.
+       group pending at the edge at which the recorder acts on the start is
+       not taken.
    * - ``REC_RELEASE`` of a bank that is not full
-     - No effect.
-   * - ``IRQ_STATUS`` cleared in the cycle of a new event
+     - No effect. This includes a release at the edge at which the bank's
+       full flag is set.
+   * - ``REC_RELEASE`` of a bank at the edge at which the other bank fills
+     - The release counts, and recording continues in the released bank.
+   * - ``IRQ_STATUS`` cleared at the edge of a new event
      - The bit stays set.
+   * - SRAM window access waiting when a quarter reset begins
+     - The access completes with SLVERR and writes no SRAM word. An
+       acknowledge seen at the same edge wins, and the access completes with
+       OKAY.
+   * - Quarter-domain command during a quarter reset
+     - The write completes with SLVERR and has no effect.
    * - ``div_sync`` while running
      - See Clock phase.
 
@@ -683,9 +845,10 @@ Each reset pin is asynchronous and is synchronized in the top on its own
 domain's clock, both at assertion and at release. It must stay low for at
 least three periods of that clock, 3 ns for ``rst_core_n``, 6 ns for
 ``rst_half_n`` and 12 ns for ``rst_qtr_n``. With the pin first sampled low at
-edge ``S``, the top's ready outputs are forced at ``S+2`` and the lanes'
-``pb_ready`` at ``S+3``. A release acts through the same stages. In scan mode
-the synchronizers pass the pins directly.
+edge ``S``, the top's ready outputs are forced at ``S+2``, its other outputs
+of that domain are reset at ``S+3``, and the lanes' ``pb_ready`` is forced
+at ``S+3``. The lanes' logic is reset at ``S+4``. A release acts through the
+same stages. In scan mode the synchronizers pass the pins directly.
 
 .. list-table::
    :header-rows: 1
@@ -709,44 +872,46 @@ the synchronizers pass the pins directly.
        with the reset configuration. An SRAM window write in flight is
        performed as a whole or not at all.
      - The ready outputs rise at release edge ``R+2``, and an access
-       presented in that cycle is accepted at ``R+3``. Its SRAM window
-       access waits until the bridge request has been low for two
-       ``clk_qtr`` cycles and the acknowledge is low.
+       presented in that cycle is accepted at ``R+3``. A bridge request for
+       an SRAM window access rises no earlier than ``R+6``, four
+       ``clk_half`` cycles after the top's half reset stage releases, and
+       only once the bridge acknowledge is low.
    * - ``rst_qtr_n``
-     - An SRAM window access completes at once with SLVERR and touches no
-       SRAM. ``err_valid`` is 0, the tap bus is idle, the taps are zero and
-       ``eq_data`` becomes 0. The recorder and tap manager stop, and their
-       status registers read their reset values. ``STATUS.qtr_reset`` reads
-       1. SRAM contents are kept.
-     - An SRAM window access presented in the first ``clk_half`` cycle after
-       the top's quarter reset stage releases is performed normally.
+     - An SRAM window access, and a write to ``REC_CTRL``,
+       ``REC_RELEASE``, ``TAP_CTRL`` or ``SNAP_INTERVAL``, completes at once
+       with SLVERR and has no effect. ``err_valid`` is 0, the tap bus is
+       idle, the taps are zero and ``eq_data`` becomes 0. The recorder and
+       tap manager stop, and ``ERR_COUNT``, ``REC_STATUS`` and
+       ``TAP_STATUS`` read their reset values. ``STATUS.qtr_reset`` reads 1.
+       SRAM contents are kept.
+     - An SRAM window access or a command presented in the first
+       ``clk_half`` cycle after the top's quarter reset stage releases is
+       performed normally.
 
-An SRAM window access that waits for the bridge when a quarter reset begins
-completes at once with SLVERR. If it was a write, the word keeps its old
-value or holds the whole new one. Commands written to ``TAP_CTRL``,
-``REC_CTRL.start`` and ``REC_RELEASE`` during a quarter reset complete with
-OKAY and have no effect. A quarter reset does not start a segment, and the NCOs keep their phase. A
-half reset does not restart a tap manager command or the recorder, but the
-reset register values stop adaptation, recording and automatic snapshots.
+A quarter reset does not start a segment, and the NCOs keep their phase. A
+half reset does not stop a tap manager command or the recorder, but the
+reset register values stop adaptation (``ERR_CTRL.adapt_en`` 0), recording
+(``REC_CTRL.enable`` 0) and the count towards automatic snapshots
+(``SNAP_INTERVAL`` 0). A command that the register file still holds for the
+quarter domain is lost.
 
 Clock phase
 ===========
 
 ``div_sync`` is a one-cycle ``clk_core`` pulse. Both divided clocks rise on
 the ``clk_core`` edge after the edge that samples it, ``clk_half`` every
-second and ``clk_qtr`` every fourth edge after that. A ``div_sync`` that
-matches the running phase changes nothing, so the chip may repeat it. The
-divided clocks have no defined phase before the first ``div_sync``, and the
-chip sends it before it releases the half and quarter resets.
+second and ``clk_qtr`` every fourth edge after that. The divided clocks run
+with an undefined phase before the first ``div_sync``.
 
-A ``div_sync`` that moves the phase shortens one period of ``clk_qtr`` to one,
-two or three ``clk_core`` cycles, and may shorten one period of ``clk_half``
-to one cycle. Registers of the half
-and quarter domains that load at the end of that short period may take
-wrong values, because their paths are timed for the full period. An AXI
-transaction in flight, a tap manager command, a record write and the
-adaptation updates in flight at that moment then have undefined results, and
-the error words of the next seven quarter cycles may meet the wrong
-regressors. The chip must assert ``rst_half_n`` and ``rst_qtr_n`` together
-with such a ``div_sync``, or reset both domains after it. The core domain
-keeps running and its samples are unaffected.
+The chip sends ``div_sync`` once, while the half and quarter domains are in
+reset. It asserts ``rst_half_n`` and ``rst_qtr_n``, sends ``div_sync`` once
+the lanes' logic of both domains is in reset (edge ``S+4`` of each domain),
+and releases both resets after the pulse.
+
+A later ``div_sync`` that matches the running phase changes nothing. One that
+moves the phase shortens one period of ``clk_qtr`` to one, two or three
+``clk_core`` cycles, and may shorten one period of ``clk_half`` to one cycle.
+Registers of the half and quarter domains that load at the end of that short
+period may take wrong values, because their paths are timed for the full
+period. Such a pulse therefore needs both resets with it, in the same way as
+the first one. The core domain keeps running through it.

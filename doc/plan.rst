@@ -46,9 +46,10 @@ all in orientation N, as macros of the top.
        synchronizers
 
 The planned total is 231,000 placed cells. Both levels take the parameter
-``NTAPS``, the number of taps of each MIMO FIR. It is 3 by default, and 2 is
-the only other legal value (see Sizing). The RTL rejects any other value at
-elaboration. The crossover FIR has a fixed length of 15 taps.
+``NTAPS``, the number of taps of each MIMO FIR, from the package ``meq_pkg``.
+It is 2, chosen after the first synthesis (see Sizing), and 3 is the only
+other legal value. The RTL rejects any other value at elaboration. The
+crossover FIR has a fixed length of 15 taps.
 
 Three functional clocks run in the engine, all derived from ``clk_core``.
 
@@ -142,8 +143,11 @@ Capture, delay and trim
 
 ``meq_capture`` holds the capture register at the lane's south edge, within a
 few microns of the playback pins. It accepts a sample when ``pb_valid`` and
-``pb_ready`` are both 1 at a ``clk_core`` edge. Accepted samples shift into a
-32-entry delay line, and the delay stage selects ``x(n - D)`` for the delay
+``pb_ready`` are both 1 at a ``clk_core`` edge. ``pb_ready`` is the lane's
+core reset stage itself, so the reset that clears the capture's valid bit
+also masks ``pb_valid``. Accepted samples shift into a delay line of 31
+registers, which with the capture register gives 32 entries, entry ``k``
+holding ``x(n - k)``. The delay stage selects ``x(n - D)`` for the delay
 ``D`` from 0 to 31, counted in accepted samples. With ``D`` equal to 0 the
 captured sample passes directly.
 
@@ -163,9 +167,13 @@ start. The phase index is ``ph = (acc + phi)[23:14]`` for the phase word ``phi``
 One step of ``F`` is 1/2^24 of the sample rate, 59.6 Hz at 1 GS/s.
 
 A segment starts at the release of a core reset and at a lane restart command.
-The restart reaches every lane on the same ``clk_core`` edge when it is
-broadcast, and all lanes accept the same samples (see Playback rule), so all
-lanes count the same ``n`` and their NCOs stay aligned.
+The restart command sets a ``clk_half`` register in the lane for one
+``clk_half`` cycle, and only the first of its two ``clk_core`` cycles clears
+the accumulator, so a command repeated in the next ``clk_half`` cycle counts
+once. A half reset clears the register and cannot cause a restart. The restart
+reaches every lane on the same ``clk_core`` edge when it is broadcast, and all
+lanes accept the same samples (see Playback rule), so all lanes count the same
+``n`` and their NCOs stay aligned.
 
 The cosine table holds a quarter wave, ``T[i] = floor(2047 * cos(2 pi (i + 0.5)
 / 1024) + 0.5)`` for ``i`` from 0 to 255. With the quadrant ``q = ph[9:8]`` and
@@ -206,8 +214,9 @@ products, the sample times the low six tap bits (unsigned) and the sample
 times the high six tap bits (signed). The next stage adds all partial products
 at full width and saturates the sum to 24 bits, ``ps_o = sat24(sum_t u_t *
 w_{o,t})``, in the register at the lane's north edge. Saturation is needed
-because three full-scale products reach 12,582,912, above the 24-bit maximum of
-8,388,607.
+at both legal sizes. At ``NTAPS`` 2 two products of -2048 x -2048 sum to
+2^23 = 8,388,608, one above the 24-bit maximum of 8,388,607, and at
+``NTAPS`` 3 three such products reach 12,582,912.
 
 The structure is the MIMO equalizer of [Ragheb2015]_ (Section II, Eq. (4) and
 Fig. 1) in its real-valued form. [Xin2026]_ (Abstract) shows that real-valued
@@ -222,8 +231,10 @@ Adaptation
 ``meq_adapt`` runs on ``clk_qtr``. At every ``clk_qtr`` edge its regressor
 register captures the MIMO line, the same values that the product registers
 multiply at that edge. A chain of six regressor registers delays them until
-the error of that sample arrives. The lane's error register captures the
-broadcast error word, and the update stage forms
+the error of that sample arrives. The chain shifts at every edge and has
+neither valid bits nor a reset, because the valid bit of the error word
+alone decides whether an update is made. The lane's error register captures
+the broadcast error word, and the update stage forms
 
 .. math::
 
@@ -245,21 +256,24 @@ Table I), so the engine uses the gradient update.
 
 A preset write from the tap bus loads ``acc_{o,t} = {w, 12'b0}`` for the
 addressed tap word and wins over an update of the same accumulators in the
-same cycle. A snapshot command copies all applied taps into a 144-bit shadow
-(at ``NTAPS`` 3) from which the tap manager reads them. The tap bus timing is
-in the interface specification.
+same cycle. A snapshot command copies all applied taps into a shadow of
+4 x ``NTAPS`` x 12 bits (96 at ``NTAPS`` 2), from which the tap manager reads
+them. The shadow is not reset. The tap bus timing is in the interface
+specification.
 
 Tap hand-off
 ------------
 
-``meq_tap_xfer`` hands the 4 x ``NTAPS`` x 12 tap bits (144 at ``NTAPS`` 3)
+``meq_tap_xfer`` hands the 4 x ``NTAPS`` x 12 tap bits (96 at ``NTAPS`` 2)
 from the ``clk_qtr`` accumulators to the ``clk_core`` coefficient registers. A
 ``clk_qtr`` toggle register flips at every ``clk_qtr`` edge and a ``clk_core``
 copy follows it. While they differ, a clock gate (``meq_cg``) enables the
 coefficient registers for one ``clk_core`` cycle. The coefficient registers
 therefore load on the ``clk_core`` edge one cycle after each ``clk_qtr``
-edge. The path is an ordinary timed path of 1 ns whose hold check depends on
-the matched clock branches (see Clock tree).
+edge. During a quarter reset the gate is enabled in every cycle, so the
+coefficient registers follow the cleared taps. The path is an ordinary timed
+path of 1 ns whose hold check depends on the matched clock branches (see
+Clock tree).
 
 Lane configuration
 ------------------
@@ -290,19 +304,23 @@ Error unit
 ``meq_error`` runs on ``clk_qtr`` and takes the sample whose products loaded
 on a ``clk_qtr`` edge, which is one sample in four. Its first stage computes
 for each polarization the power ``p = y_I^2 + y_Q^2`` and the modulus error
-``m = sat16(R - (p >> 11))``, and slices each component to the 16-QAM levels
-``+-A`` and ``+-3A`` (``3A`` if ``y >= 2A``, else ``A`` for ``y >= 0``,
-``-A`` if ``y >= -2A``, else ``-3A`` for ``y < 0``). Its second stage is the
-broadcast register. It holds for each output the CMA error ``e_o =
-sat12(round(y_o * m / 2^11))``, with ``m`` of the output's polarization, or
-the decision-directed LMS error ``e_o = sat12(d_o - y_o)``.
+``m = sat16(R - (p >> 11))``, and decides for each component whether its
+16-QAM decision is on the inner levels ``+-A`` or the outer levels ``+-3A``
+(``3A`` if ``y >= 2A``, else ``A`` for ``y >= 0``, ``-A`` if ``y >= -2A``,
+else ``-3A`` for ``y < 0``). The squares come from squarers that add each
+symmetric pair of partial products once. The second stage is the broadcast
+register. It holds for each output the CMA error ``e_o = sat12(round(y_o * m /
+2^11))``, with ``m`` of the output's polarization, or the decision-directed
+LMS error ``e_o = sat12(d_o - y_o)``, where the decision ``d_o`` takes its
+magnitude ``A`` or ``3A`` in this stage.
 
 The CMA error ``y (R - |y|^2)`` descends the cost of [Ragheb2015]_
 (Section III.A, Eq. (5)), whose radius is ``R = E|x|^4 / E|x|^2``. For 16-QAM
 on the levels ``+-A`` and ``+-3A`` this is ``R = 13.2 A^2``. The same section
 notes that CMA is less effective for 16-QAM because its modulus is not
 constant, so the unit switches to decision-directed LMS after a programmed
-number of updates (``ERR_CTRL.mode`` 2) or on command (mode 1).
+number of updates (``ERR_CTRL.mode`` 2, and mode 3 behaves the same) or on
+command (mode 1).
 
 ``err_valid`` is set for a valid sample while ``ERR_CTRL.adapt_en`` is 1 and
 the quarter domain is out of reset. One register drives the error word to all
@@ -323,8 +341,10 @@ the restart command clear the group counter.
 
 ``meq_record`` writes one 64-bit word per output into the current bank's four
 SRAMs at the current address. Of the groups taken while recording, one in
-``REC_DECIM + 1`` is written, starting with the first. After address 255 the
-bank is marked full and raises its interrupt. The recorder continues in the
+``REC_DECIM + 1`` is written, starting with the first. A group taken at a
+``clk_qtr`` edge is written at the next one, and the address, the bank and
+the flags change at the edge of the take. After address 255 the bank is
+marked full and raises its interrupt. The recorder continues in the
 other bank at address 0 if that bank is not full, and otherwise stops and sets
 the overflow flag. The host releases a bank after reading it. The register
 behaviour is in the interface specification.
@@ -346,11 +366,24 @@ Host interface and SRAM bridge
 ``meq_axil`` is the AXI4-Lite slave and ``meq_regs`` the register file, both
 on ``clk_half``. The register file drives the lane configuration bus and
 reaches the SRAMs through a bridge to ``clk_qtr``. The bridge uses a level
-handshake. The half side raises a request and holds it until the quarter
-side raises the acknowledge, then lowers the request, and the quarter side
-lowers the acknowledge in turn. After a half reset the request stays low for
-two ``clk_qtr`` cycles and until the acknowledge is low. The quarter side
-abandons an access that it has not started when the request falls.
+handshake. The half side raises a request and holds it until it sees the
+acknowledge, then lowers the request with the AXI response, and the quarter
+side lowers the acknowledge at its next edge. The quarter side starts an
+access only at an edge at which the unit that owns the SRAM leaves it free
+at that edge and at the next, and the host waits for that without a
+time-out. After a half reset the request stays low for four ``clk_half``
+cycles (two ``clk_qtr`` cycles) and until the acknowledge is low. The quarter
+side abandons an access that it has not started when the request falls. A
+half reset leaves the addressed word either fully written or untouched.
+
+Commands for the quarter domain (recorder start and release, tap manager
+commands and a new snapshot interval) are held in the register file until
+the next ``clk_half`` edge that is also a ``clk_qtr`` edge, so the quarter
+domain sees each of them once. The recorder and the tap manager report their
+events as pulses of one ``clk_qtr`` cycle, which the register file takes at
+the ``clk_half`` edge inside the pulse. While the top's quarter reset stage is
+active, the register file refuses these commands and every SRAM window access
+with SLVERR.
 
 Each 32-bit write to an SRAM window is a read-modify-write of the addressed
 64-bit word. The bridge reads the word, merges the strobed bytes into the
@@ -370,7 +403,7 @@ Instances                         Use
 ================================= ============================================
 ``u_rec_a0`` to ``u_rec_a3``      Record bank A (XI, XQ, YI, YQ)
 ``u_rec_b0`` to ``u_rec_b3``      Record bank B (XI, XQ, YI, YQ)
-``u_preset``                      Tap presets, 14 sets at ``NTAPS`` 3
+``u_preset``                      Tap presets, 16 sets at ``NTAPS`` 2
 ``u_snap``                        Tap snapshots, 12 slots
 ================================= ============================================
 
@@ -444,7 +477,7 @@ Tap accumulator to coefficient register          1 (``clk_core``)
 ================================================ ===============
 
 Each lane input and output is registered within a few microns of its pin. The
-boundary registers of the lane are the following, at ``NTAPS`` 3.
+boundary registers of the lane are the following.
 
 ========== ======================================================= ====
 Lane edge  Register                                                Bits
@@ -533,7 +566,11 @@ that. Phase 0 is the ``clk_core`` cycle that starts at a ``clk_qtr`` edge. The
 chip sends ``div_sync`` to this engine and to its neighbours' dividers on the
 same edge, so the AXI master's ``clk_half`` and the engine's agree. Before the
 first ``div_sync`` the counter runs from its power-up value, and the divided
-clocks have an undefined phase.
+clocks have an undefined phase. The chip sends ``div_sync`` once, while the
+engine's half and quarter domains are in reset, because a pulse that moves
+the phase shortens one period of each divided clock. A later pulse that moves
+the phase needs those resets with it (see the interface specification, Clock
+phase).
 
 In the functional mode (``func``) the constraints define ``clk_core`` on its
 port, and ``clk_half`` and ``clk_qtr`` as clocks generated from it on the gate
@@ -558,8 +595,10 @@ active low, asynchronous and independent. No reset stops a clock.
 ``rst_half_n`` is the ARESETn of the AXI4-Lite interface and is asserted
 together with the master's reset. Flip-flops use synchronous reset only,
 because the ASAP7 scan flip-flops have no asynchronous reset. Every valid
-bit, counter, state machine and delay line is reset. Data registers that carry
-no state from one sample to the next are not.
+bit, counter, state machine and delay line is reset, except the regressor
+chain of the adaptation, which the error word's valid bit qualifies (see
+Adaptation). Data registers that carry no state from one sample to the next
+are not reset.
 
 What each reset alone does
 --------------------------
@@ -588,18 +627,21 @@ What each reset alone does
      - The AXI4-Lite slave, the register file and every lane's configuration
        return to their reset values. The AXI ready outputs are 0.
      - Runs on. The reset register values stop adaptation
-       (``ERR_CTRL.adapt_en`` 0), recording (``REC_CTRL.enable`` 0) and
-       automatic snapshots. Taps, recorder state and SRAM contents keep their
-       values. The bridge abandons an access that has not started.
+       (``ERR_CTRL.adapt_en`` 0), recording (``REC_CTRL.enable`` 0) and the
+       count towards automatic snapshots. Taps, recorder state and SRAM
+       contents keep their values. The bridge abandons an access that has not
+       started.
    * - ``rst_qtr_n``
      - Runs on. The coefficient registers load in every cycle of the reset,
        so they hold zero taps one cycle after the accumulators clear, and
        ``eq_data`` becomes 0 until presets are loaded or the taps adapt.
-     - Runs on. An SRAM window access completes with SLVERR and touches no
-       SRAM. ``STATUS.qtr_reset`` reads 1.
-     - The error unit, tap accumulators (taps 0), update and regressor valid
-       bits, ``err_valid``, hand-off toggle, recorder and tap manager are
-       reset. SRAM contents are kept.
+     - Runs on. An SRAM window access, and a write to ``REC_CTRL``,
+       ``REC_RELEASE``, ``TAP_CTRL`` or ``SNAP_INTERVAL``, completes with
+       SLVERR and has no effect. ``STATUS.qtr_reset`` reads 1.
+     - The error unit, tap accumulators (taps 0), the valid bits of the
+       lane's error and update registers, ``err_valid``, hand-off toggle,
+       recorder and tap manager are reset. The regressor chain and the
+       snapshot shadow are not. SRAM contents are kept.
 
 Reset synchronizers and pulse width
 -----------------------------------
@@ -656,9 +698,12 @@ Lane
 ----
 
 The lane is about 55 x 110 um, twice as tall as wide, sized for 58%
-utilization from its placed cell area. These figures are estimates until the
-first placement. Data flow from south to north. The playback pins and the
-capture registers sit at the south edge, followed by the trim, the NCO and
+utilization from the planned 27,000 cells. These figures are estimates until
+the first placement. The first synthesis at ``NTAPS`` 2 gives 5,175 um2 of
+cells, more than the 3,509 um2 (58% of 6,050 um2) that this outline holds,
+so the outline is computed again from the synthesized cell area at the first
+placement (see Sizing). Data flow from south to north. The playback pins and
+the capture registers sit at the south edge, followed by the trim, the NCO and
 the crossover FIR, then the MIMO multipliers. The ``ps_data`` registers, the
 error and tap bus registers and ``meq_adapt`` sit at the north edge. All other
 pins are on the north edge, grouped by interface, with the clock pins at its
@@ -757,10 +802,10 @@ top   status registers and bridge (``clk_qtr``)    register file (``clk_half``)
 top   mismatch flag (``clk_core``)                 register file (``clk_half``)
 ===== ============================================ ==========================================
 
-The tap hand-off carries 144 bits per lane from ``clk_qtr`` into ``clk_core``
-on the same edge relation, and its hold check is the tightest, since a late
-divided clock delays the launch. The matched gates and trunks remove the
-divider's delay from that check.
+The tap hand-off carries 96 bits per lane at ``NTAPS`` 2 (144 at ``NTAPS`` 3)
+from ``clk_qtr`` into ``clk_core`` on the same edge relation, and its hold
+check is the tightest, since a late divided clock delays the launch. The
+matched gates and trunks remove the divider's delay from that check.
 
 Scan
 ====
@@ -780,10 +825,11 @@ Sizing
 
 The number of taps per MIMO FIR moves the size most. Throughput and the
 adaptation loop do not depend on it, because the taps of a lane work in
-parallel. ``NTAPS`` is 3, and 2 is allowed. At 4 one snapshot of all applied
-taps would take 8 x 4 x 4 x 12 = 1,536 bits, 24 SRAM words, and twelve
-snapshots would need 288 words, more than the 256 words of one SRAM. ``NTAPS``
-4 is therefore excluded.
+parallel. The specification plans 3 taps and accepts 2 to 4 after trial
+synthesis. At 4 one snapshot of all applied taps would take 8 x 4 x 4 x 12 =
+1,536 bits, 24 SRAM words, and twelve snapshots would need 288 words, more
+than the 256 words of one SRAM. ``NTAPS`` 4 is therefore excluded, and the
+storage at the two legal values is the following.
 
 ========================== ============ ============
 Quantity                   ``NTAPS`` 2  ``NTAPS`` 3
@@ -798,28 +844,28 @@ Preset sets                16           14
 Cell counts
 -----------
 
-The cell counts come from the first synthesis at full size and will be filled
-in with the run that made them.
+The lane was synthesized at full size at both legal values, with
+OpenROAD-flow-scripts for ASAP7 at the slow corner, LVT, RVT and SLVT cells
+and without the platform's adder map, from the RTL of commit 381fa3a. The
+figures are from the synthesis report of that run.
 
-Table of cell counts (pending first synthesis).
+========================== ============= =============
+Quantity                   ``NTAPS`` 2   ``NTAPS`` 3
+========================== ============= =============
+``meq_lane`` cells         42,721        53,864
+``meq_lane`` cell area     5,175 um2     6,511 um2
+``meq_adapt`` cells        12,994        19,439
+========================== ============= =============
 
-============================================== ========================= =========================
-Unit                                           ``NTAPS`` 3               ``NTAPS`` 2
-============================================== ========================= =========================
-``meq_capture``                                pending first synthesis   pending first synthesis
-``meq_nco``                                    pending first synthesis   pending first synthesis
-``meq_xfir``                                   pending first synthesis   pending first synthesis
-``meq_mimo``                                   pending first synthesis   pending first synthesis
-``meq_adapt`` and ``meq_tap_xfer``             pending first synthesis   pending first synthesis
-``meq_lane_cfg``                               pending first synthesis   pending first synthesis
-``meq_lane`` placed, buffers and clock tree    pending first synthesis   pending first synthesis
-``meq_combine`` and packing                    pending first synthesis   pending first synthesis
-``meq_error``                                  pending first synthesis   pending first synthesis
-``meq_record``                                 pending first synthesis   pending first synthesis
-``meq_tapmgr``                                 pending first synthesis   pending first synthesis
-``meq_axil`` and ``meq_regs``                  pending first synthesis   pending first synthesis
-``meq_top`` own cells, placed                  pending first synthesis   pending first synthesis
-============================================== ========================= =========================
+At ``NTAPS`` 3 ``meq_mimo`` has 14,463 cells. With the platform's full-adder
+map the lane at ``NTAPS`` 3 has 47,727 cells and 5,205 um2.
+
+The planned lane has 27,000 placed cells, and ``NTAPS`` 2 is nearest to it,
+so ``NTAPS`` is 2. At ``NTAPS`` 3 the synthesized lane already has almost
+twice the planned cells before placement adds buffers and the clock tree. At
+``NTAPS`` 2 it is still 58% above the plan, so the lane outline follows from
+the synthesized area (see Floorplan). The placed cell counts of the lane and
+of the top's own cells are pending first placement.
 
 SLVT cells may make up at most 35% of the cells of each level, counted by the
 project's own script.
@@ -877,10 +923,20 @@ The four record SRAMs of a bank take one 64-bit word each per quarter cycle,
 64 bits per ns, which is exactly 4 outputs x 16 bits x 1 GS/s. A bank of 256
 words fills in 256 x 4 ns = 1.024 us at ``REC_DECIM`` 0 and in ``(REC_DECIM +
 1) x 1.024`` us in general. The host drains a bank with 2,048 reads of 32
-bits, so recording continues without overflow when ``REC_DECIM + 1`` is at
-least the host's drain time divided by 1.024 us.
+bits. The full bank is not written while the host reads it, so its reads never
+wait for the recorder. With ``axi_rready`` held at 1 and each read address
+presented as soon as ``axi_arready`` rises, a read handshaked at the
+``clk_half`` edge ``H0`` between two ``clk_qtr`` edges returns its data at
+``H0+6``. The data are taken at ``H0+7`` and the next read address at
+``H0+8``, which again lies between two ``clk_qtr`` edges. One read therefore
+takes 8 ``clk_half`` cycles (16 ns), and the bank takes 2,048 x 16 ns = 32.768
+us, which is 32 x 1.024 us.
 
-.. pending: host drain time of one bank from the AXI read latency of an SRAM window
+Recording continues without overflow when the other bank takes longer to
+fill than the host takes to drain and release this one. ``REC_DECIM`` 31
+matches the drain time with nothing to spare, so continuous recording needs
+``REC_DECIM`` 32 or more, which leaves 1.024 us per bank for the interrupt and
+the ``REC_RELEASE`` write.
 
 References
 ==========

@@ -49,7 +49,7 @@ class LaneRegisters:
         toggle, toggle_copy, accumulators = self.toggle, self.toggle_copy, self.accumulators
 
         if fir_valid:
-            self.line = np.array([fir_value, line[0], line[1]][:lanes.NTAPS], dtype=np.int64)
+            self.line = np.concatenate(([fir_value], line[:-1])).astype(np.int64)
         self.line_valid = fir_valid
         self.products = coefficients * line[None, :]
         self.products_valid = line_valid

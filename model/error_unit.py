@@ -59,7 +59,8 @@ class ErrorUnit:
         self.count = 0
 
     def mode_of_next(self):
-        if self.config.mode == MODE_AUTO:
+        # mode 3 is the same as mode 2
+        if self.config.mode & MODE_AUTO:
             return MODE_CMA if self.count < self.config.switch else MODE_DD
         return self.config.mode
 

@@ -114,12 +114,12 @@ def taps_of(accumulators):
     return lanes.applied_taps(np.asarray(accumulators))
 
 
-def save_top(directory, case, script, valid, data, eq, notes):
+def save_top(directory, case, script, valid, data, eq, description):
     os.makedirs(directory, exist_ok=True)
     caseio.write_hex(directory, "script.hex", case, script.rows, 22)
     caseio.write_hex(directory, "playback.hex", case, playback_rows(valid, data), 22)
     caseio.write_hex(directory, "eq_expected.hex", case, eq_words(eq), 16)
-    caseio.write_text(directory, "case.txt", case, notes)
+    caseio.write_text(directory, "case.txt", case, description)
 
 
 def scenario_case(directory, case, seed, rows, gap_fraction):
@@ -149,20 +149,20 @@ def scenario_case(directory, case, seed, rows, gap_fraction):
     script.end()
 
     modes = [b[3] for b in result.broadcasts]
-    notes = [
+    description = [
         f"case {case}: dual-polarization 16-QAM playback, {rows} rows, "
         f"{int(valid.sum())} valid samples ({gap_fraction:.0%} gaps), seed {seed}",
         f"channel: {build.channel}",
         f"error unit: {build.error_config}",
         f"lane 1 (high band): {build.lane_configs[1]}",
-        "presets: set 0 = identity (output o from both bands of component o, centre tap "
-        f"{build.preset.max():#x})",
+        "presets: set 0 = identity (output o from both bands of component o, tap "
+        f"{scenario.IDENTITY_TAP} = {build.preset.max():#x})",
         f"err_valid broadcasts (ERR_COUNT): {result.err_count}, CMA {modes.count(0)}, "
         f"DD {modes.count(1)}",
-        f"taps changed by adaptation: {int(np.count_nonzero(final != build.preset))} of 96; "
-        "final taps read back from snapshot slot 0",
+        f"taps changed by adaptation: {int(np.count_nonzero(final != build.preset))} of "
+        f"{final.size} (NTAPS {lanes.NTAPS}); final taps read back from snapshot slot 0",
     ]
-    save_top(directory, case, script, valid, build.playback, result.eq, notes)
+    save_top(directory, case, script, valid, build.playback, result.eq, description)
 
 
 def record_case(directory, case, seed, rows, decimation, release_a):
@@ -220,18 +220,18 @@ def record_case(directory, case, seed, rows, decimation, release_a):
                 script.read(window_address(window, address, True), word >> 32)
     script.end()
 
-    notes = [
+    description = [
         f"case {case}: recorder on the scenario playback (adaptation off), {rows} rows, "
         f"seed {seed}",
-        f"REC_DECIM {decimation}; complete groups {len(groups)}; groups written {recorder.written}; "
-        f"bank A released by the host after it filled: {release_a}",
+        f"REC_DECIM {decimation}; complete groups {len(groups)}; groups written "
+        f"{recorder.written}; bank A released by the host after it filled: {release_a}",
         f"REC_STATUS expected {status:#06x} under mask {status_mask:#06x} (current bank and "
         "address are not checked after an overflow); IRQ_STATUS[2:0] expected "
         f"{irq:#x}",
         f"words read back from each record SRAM: {list(check_words)}; "
         "full final images in rec_a<o>.img.hex and rec_b<o>.img.hex",
     ]
-    save_top(directory, case, script, valid, build.playback, result.eq, notes)
+    save_top(directory, case, script, valid, build.playback, result.eq, description)
     for bank, name in ((0, "a"), (1, "b")):
         for output in range(4):
             caseio.write_hex(directory, f"rec_{name}{output}.img.hex", case,
@@ -241,17 +241,19 @@ def record_case(directory, case, seed, rows, decimation, release_a):
 def impulse_case(directory, case):
     """Single nonzero samples on lane 0 over a zero background.
 
-    Lane 0 output XI has taps (0.25, 0.5, 0.25) and every other tap is zero, so only these
-    three taps can change, and tap t changes only through the error of the output sample
-    that holds the impulse at regressor position t. Impulse pairs 29 and 30 cycles apart
-    show the loop bound at the ports."""
+    Lane 0 output XI has the nonzero taps (0.25, 0.5, 0.25)[:NTAPS] and every other tap is
+    zero, so only these taps can change, and tap t changes only through the error of the
+    output sample that holds the impulse at regressor position t. An impulse aligned for
+    position NTAPS or later meets no tap and changes nothing. Impulse pairs 29 and 30 cycles
+    apart show the loop bound at the ports."""
     spacing = 768
     fir_delay = 7
     amplitude = 256
     lane_configs = [lanes.LaneConfig(mu_shift=0) for _ in range(8)]
     error_config = ErrorConfig(mode=MODE_CMA, adapt_en=1, radius=1024, level=0, switch=0)
-    preset = np.zeros((8, 4, 3), dtype=np.int64)
-    preset[0, 0] = [0x100, 0x200, 0x100]
+    preset = np.zeros((8, 4, lanes.NTAPS), dtype=np.int64)
+    preset[0, 0] = [0x100, 0x200, 0x100][:lanes.NTAPS]
+    xi_taps = ", ".join(f"{int(v):#x}" for v in preset[0, 0])
 
     valid = []
     data = []
@@ -309,41 +311,46 @@ def impulse_case(directory, case):
     script.wait(SETTLE_CYCLES)
     script.play()
 
-    notes = [f"case {case}: zero playback except single samples of {amplitude} on lane 0; lane 0 "
-             "output XI taps (0x100, 0x200, 0x100), every other tap zero; CMA, ERR_RADIUS 1024, "
-             "mu_shift 0; a snapshot after each event in a quiet window (slot = event)"]
+    description = [f"case {case}: zero playback except single samples of {amplitude} on lane 0; "
+                   f"NTAPS {lanes.NTAPS}; lane 0 output XI taps ({xi_taps}), every other tap "
+                   "zero; CMA, ERR_RADIUS 1024, mu_shift 0; a snapshot after each event in a "
+                   "quiet window (slot = event)"]
     loop_lines = []
     updated = {b[0] for b in result.broadcasts if np.any(b[2])}
     for index, (kind, setting, first, second) in enumerate(events):
         script.wait_row(quiet_rows[index])
         snapshot(script, index)
         taps = result.probe_taps[index][0, 0]
-        holders = [sample_of_row[first] + fir_delay + t for t in range(3)]
+        holders = [sample_of_row[first] + fir_delay + t for t in range(lanes.NTAPS)]
         sampled = [t for t, n in enumerate(holders) if n in updated]
         if kind == "alignment":
-            notes.append(f"event {index}: impulse at row {first}; taps updated: {sampled} "
-                         f"(expected {[setting] if setting < 3 else []}); lane 0 XI taps after: "
-                         f"{[hex(int(v) & 0xFFF) for v in taps]}")
-            assert sampled == ([setting] if setting < 3 else [])
+            expected = [setting] if setting < lanes.NTAPS else []
+            description.append(f"event {index}: impulse at row {first}, aligned for regressor "
+                               f"position {setting}; taps updated: {sampled} (expected "
+                               f"{expected}); lane 0 XI taps after: "
+                               f"{[hex(int(v) & 0xFFF) for v in taps]}")
+            assert sampled == expected
         else:
             m = holders[0]
             n = sample_of_row[second] + fir_delay
             distance = int(product_edge[n] - product_edge[m])
             uses = distance >= engine.LOOP_CORE_CYCLES
-            notes.append(f"event {index}: impulses at rows {first} and {second}, {setting} samples "
-                         f"apart; the error of sample {m} updates tap 0; sample {n} holds the "
-                         f"second impulse at tap 0, {distance} cycles later, uses the update: "
-                         f"{uses}; eq[{n}] XI = {int(result.eq[n, 0])}")
+            description.append(f"event {index}: impulses at rows {first} and {second}, {setting} "
+                               f"samples apart; the error of sample {m} updates tap 0; sample "
+                               f"{n} holds the second impulse at tap 0, {distance} cycles "
+                               f"later, uses the update: {uses}; eq[{n}] XI = "
+                               f"{int(result.eq[n, 0])}")
             loop_lines.append((m << 32) | (n << 16) | (distance << 1) | int(uses))
     script.wait_end(DRAIN_CYCLES)
     for index, taps in enumerate(result.probe_taps):
         read_words(script, SNAPSHOT_WINDOW, index * storage.WORDS_PER_SET,
                    storage.set_words(taps))
     script.end()
-    notes.append("loop_checks.hex, one line per pair: [47:32] sample m whose error updates tap 0, "
-                 "[31:16] sample n that holds the second impulse at tap 0, [15:1] cycles from "
-                 "the eq_valid of m to the eq_valid of n, [0] 1 if n uses the update (cycles >= 30)")
-    save_top(directory, case, script, valid, data_lanes, result.eq, notes)
+    description.append("loop_checks.hex, one line per pair: [47:32] sample m whose error updates "
+                       "tap 0, [31:16] sample n that holds the second impulse at tap 0, [15:1] "
+                       "cycles from the eq_valid of m to the eq_valid of n, [0] 1 if n uses the "
+                       "update (cycles >= 30)")
+    save_top(directory, case, script, valid, data_lanes, result.eq, description)
     caseio.write_hex(directory, "loop_checks.hex", case, loop_lines, 12)
 
 
@@ -358,14 +365,14 @@ def fullscale_case(directory, case, seed=7, rows=1024):
 
     rails = np.array([-512, 511])
     data = rails[rng.integers(0, 2, size=(rows, 8))]
-    # long runs of one rail, so the three taps of a lane see equal samples
+    # long runs of one rail, so all taps of a lane see equal samples
     runs = rng.integers(0, 2, size=(rows // 8, 8))
     data[: (rows // 8) * 8] = np.repeat(rails[runs], 8, axis=0)
     valid = np.ones(rows, dtype=bool)
     valid[rng.random(rows) < 0.1] = False
 
     tap_rails = np.array([0x7FF, -0x800])
-    preset = tap_rails[rng.integers(0, 2, size=(8, 4, 3))]
+    preset = tap_rails[rng.integers(0, 2, size=(8, 4, lanes.NTAPS))]
     preset[:, 3, :] = np.where(np.arange(8)[:, None] < 4, 0x7FF, -0x800)
 
     result = engine.TopModel(lane_configs, error_config,
@@ -382,24 +389,29 @@ def fullscale_case(directory, case, seed=7, rows=1024):
     read_words(script, SNAPSHOT_WINDOW, 0, storage.set_words(preset))
     script.end()
 
-    saturated = 0
+    # the same outputs without the lanes' 24-bit saturation show what it changes
     lines = np.stack([lanes.regressors(lanes.front_end(data[valid, l], lane_configs[l]))
                       for l in range(8)])
-    for l in range(8):
-        raw = (preset[l][None] * lines[l][:, None, :]).sum(axis=2)
-        saturated += int(np.count_nonzero(np.abs(raw) > (1 << 23) - 1))
-    notes = [f"case {case}: playback at the rails (+511/-512) in runs of 8, 10% gaps, taps at "
-             "the rails (0x7ff, 0x800), adaptation off; output YQ sums lanes 0-3 at +rail and "
-             "4-7 at -rail, so it depends on the lane saturation",
-             "lane 6 trim gain 0xfff and offset 0x1ff (trim saturation), lane 7 mixer on",
-             f"lane partial sums that saturate: {saturated} of {lines.shape[1] * 32}",
-             f"eq outputs at the 16-bit rails: {int(np.count_nonzero(np.abs(result.eq) >= 32767))}"]
-    save_top(directory, case, script, valid, data, result.eq, notes)
+    raw = (preset[:, None] * lines[:, :, None, :]).sum(axis=3)
+    saturated = np.abs(raw) > (1 << 23) - 1
+    unsaturated = engine.combine(raw)
+    changed = np.any(unsaturated != result.eq, axis=1)
+    description = [f"case {case}: playback at the rails (+511/-512) in runs of 8, 10% gaps, taps "
+                   f"at the rails (0x7ff, 0x800), NTAPS {lanes.NTAPS}, adaptation off; output YQ "
+                   "sums lanes 0-3 at +rail and 4-7 at -rail",
+                   "lane 6 trim gain 0xfff and offset 0x1ff (trim saturation), lane 7 mixer on",
+                   f"lane partial sums that saturate: {int(saturated.sum())} of {saturated.size} "
+                   f"({int(saturated[..., 3].sum())} of them YQ)",
+                   f"eq samples that the lane saturation changes: {int(changed.sum())} of "
+                   f"{len(changed)}",
+                   "eq outputs at the 16-bit rails: "
+                   f"{int(np.count_nonzero(np.abs(result.eq) >= 32767))}"]
+    save_top(directory, case, script, valid, data, result.eq, description)
 
 
 def presets_case(directory, case, seed=5):
     rng = np.random.default_rng(seed)
-    sets = rng.integers(-2048, 2048, size=(storage.PRESET_SETS, 8, 4, 3))
+    sets = rng.integers(-2048, 2048, size=(storage.PRESET_SETS, 8, 4, lanes.NTAPS))
     error_config = ErrorConfig(mode=MODE_CMA, adapt_en=0)
     script = caseio.TopScript()
     configure_error(script, error_config)
@@ -435,19 +447,28 @@ def presets_case(directory, case, seed=5):
         image += storage.set_words(sets[preset_set])
     read_words(script, SNAPSHOT_WINDOW, 0, image)
 
-    # out of range commands set the error bit and are ignored
-    script.write(TAP_CTRL, 2 | (12 << 16))
+    # out of range commands set the error bit and are ignored, an accepted one clears it
+    rejected = []
+    if storage.PRESET_SETS < 16:
+        script.write(TAP_CTRL, 1 | (storage.PRESET_SETS << 8))
+        script.poll(TAP_STATUS, 2, 2)
+        load_preset(script, 0)
+        rejected.append(f"a load of set {storage.PRESET_SETS}")
+    script.write(TAP_CTRL, 2 | (storage.SNAPSHOT_SLOTS << 16))
     script.poll(TAP_STATUS, 2, 2)
+    rejected.append(f"a snapshot to slot {storage.SNAPSHOT_SLOTS}")
     script.end()
 
     valid = np.zeros(0, dtype=bool)
     data = np.zeros((0, 8), dtype=np.int64)
-    notes = [f"case {case}: {storage.PRESET_SETS} random preset sets written over the preset "
-             "window (set 0 word 0 with partial strobes, set 1 word 0 high half first), "
-             "slot s loaded from set (5 s + 2) mod 14 and snapped, then all 216 snapshot words "
-             "read; last a snapshot to slot 12 must set TAP_STATUS error",
-             f"slot order of sets: {order}"]
-    save_top(directory, case, script, valid, data, np.zeros((0, 4)), notes)
+    description = [f"case {case}: NTAPS {lanes.NTAPS}, {storage.PRESET_SETS} random preset sets "
+                   f"of {storage.WORDS_PER_SET} words written over the preset window (set 0 "
+                   "word 0 with partial strobes, set 1 word 0 high half first), slot s loaded "
+                   f"from set (5 s + 2) mod {storage.PRESET_SETS} and snapped, then all "
+                   f"{len(image)} snapshot words read; last {' and '.join(rejected)}, "
+                   "which must set TAP_STATUS error",
+                   f"slot order of sets: {order}"]
+    save_top(directory, case, script, valid, data, np.zeros((0, 4)), description)
     caseio.write_hex(directory, "snapshot.img.hex", case, image + [0] * (256 - len(image)), 16)
 
 
@@ -469,7 +490,7 @@ def hold_quarter(err_valid, err_data):
             err_data[j] = err_data[k]
 
 
-def lane_case(directory, case, config, valid, data, err_valid, err_data, taps, notes):
+def lane_case(directory, case, config, valid, data, err_valid, err_data, taps, description):
     hold_quarter(err_valid, err_data)
     sums, accumulators = engine.run_lane(config, valid, data, err_valid, err_data,
                                          accumulators=np.asarray(taps) << 12)
@@ -498,8 +519,12 @@ def lane_case(directory, case, config, valid, data, err_valid, err_data, taps, n
     caseio.write_hex(directory, "lane_rows.hex", case,
                      lane_rows(valid, data, err_valid, err_data), 16)
     caseio.write_hex(directory, "lane_ps.hex", case, [lanes.ps_word(s) for s in sums], 24)
-    notes = notes + [f"ps samples: {len(sums)}; final taps (o, t): {final.tolist()}"]
-    caseio.write_text(directory, "case.txt", case, notes)
+    rails = int(np.count_nonzero((sums == (1 << 23) - 1) | (sums == -(1 << 23))))
+    description = description + [f"NTAPS {lanes.NTAPS}; ps samples: {len(sums)}; partial sums "
+                                 f"at the 24-bit rails: {rails}; final taps (o, t): "
+                                 f"{final.tolist()}"]
+    caseio.write_text(directory, "case.txt", case, description)
+    return final
 
 
 def lane_basic(directory, case, seed=21, rows=2000):
@@ -514,7 +539,7 @@ def lane_basic(directory, case, seed=21, rows=2000):
     edges = np.arange(0, rows, 4)
     err_valid[edges] = rng.random(len(edges)) < 0.7
     err_data[edges] = rng.integers(-200, 200, size=(len(edges), 4))
-    taps = rng.integers(-900, 900, size=(4, 3))
+    taps = rng.integers(-900, 900, size=(4, lanes.NTAPS))
     lane_case(directory, case, config, valid, data, err_valid, err_data, taps,
               [f"case {case}: lane with delay 3, trim gain 0x6a3 offset -37, NCO freq 0x123457 "
                "phase 0x0abcde, mixer on, FIR (-9, 14, 0, -41, 22, 96, 180, 230), mu_shift 3; "
@@ -532,11 +557,16 @@ def lane_fullscale(directory, case, seed=22, rows=800):
     err_valid[::4] = True
     err_data[::4] = rng.integers(-2048, 2048, size=(len(err_valid[::4]), 4))
     taps = np.array([[0x7FF, 0x7FF, 0x7FF], [-0x800, -0x800, -0x800],
-                     [0x7FF, -0x800, 0x7FF], [-0x800, 0x7FF, 0x7FF]])
+                     [0x7FF, -0x800, 0x7FF], [-0x800, 0x7FF, 0x7FF]])[:, :lanes.NTAPS]
+    if lanes.NTAPS == 2:
+        saturation = ("partial sums saturate only where two products of -2048 by -2048 "
+                      "reach 2^23")
+    else:
+        saturation = "partial sums saturate at +-2^23"
     lane_case(directory, case, config, valid, data, err_valid, err_data, taps,
               [f"case {case}: playback at the rails in runs of 4, taps at the rails, "
                "adaptation disabled by the lane's ADAPT register while err_valid is driven "
-               "(taps must not move), partial sums saturate at +-2^23"])
+               f"(taps must not move); {saturation}"])
 
 
 def lane_impulse(directory, case, rows=400):
@@ -555,12 +585,15 @@ def lane_impulse(directory, case, rows=400):
         edge = row + 7 + lanes.PRODUCT_EDGE + t + engine.LANE_ERROR_AFTER_PRODUCT + late
         err_valid[edge] = True
         err_data[edge] = [300, -300, 150, -150]
-    taps = np.array([[0x100, 0x200, 0x100]] * 4)
-    lane_case(directory, case, config, valid, data, err_valid, err_data, taps,
-              [f"case {case}: single samples at rows 43, 142, 241, 323 with one error each; "
-               "the first three errors meet their impulse at regressor position 0, 1, 2 "
-               "(one tap column changes each), the last comes one quarter cycle late and "
-               "changes nothing"])
+    taps = np.array([[0x100, 0x200, 0x100][:lanes.NTAPS]] * 4)
+    final = lane_case(directory, case, config, valid, data, err_valid, err_data, taps,
+                      [f"case {case}: single samples at rows 43, 142, 241, 323 with one error "
+                       "each; the first three errors meet their impulse at regressor position "
+                       "0, 1, 2, and each position below NTAPS changes its tap column; a "
+                       "position beyond the MIMO line changes nothing; the last error comes "
+                       "one quarter cycle late and changes nothing"])
+    changed = [t for t in range(lanes.NTAPS) if np.any(final[:, t] != taps[:, t])]
+    assert changed == list(range(min(3, lanes.NTAPS)))
 
 
 CASES = {

@@ -1,13 +1,32 @@
+import os
+import re
 from dataclasses import dataclass, field
 
 import numpy as np
 
 from .fixed import COSINE_FULL, round_shift, sat, to_signed
 
-NTAPS = 3
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "meq_pkg.sv")
+
+
+def read_ntaps(path=PACKAGE):
+    """Taps per MIMO FIR from the RTL package line `localparam int NTAPS = <n>;`."""
+    with open(path) as handle:
+        found = re.findall(r"^\s*localparam\s+int\s+NTAPS\s*=\s*(\d+)\s*;", handle.read(),
+                           re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError(f"{path}: expected one line 'localparam int NTAPS = <n>;', "
+                           f"found {len(found)}")
+    ntaps = int(found[0])
+    if ntaps not in (2, 3):
+        raise RuntimeError(f"{path}: NTAPS {ntaps} is outside the legal values 2 and 3")
+    return ntaps
+
+
+NTAPS = read_ntaps()
 OUTPUTS = 4
 
-# pipeline edges after the capture edge c0 (contract of the lane data path)
+# pipeline edges after the capture edge c0 (Equalizer specification, section Pipeline)
 MIMO_LINE_EDGE = 17
 PRODUCT_EDGE = 18
 PARTIAL_SUM_EDGE = 19

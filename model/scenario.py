@@ -8,6 +8,9 @@ from .lane import LaneConfig, NTAPS, OUTPUTS
 LEVELS = np.array([-3, -1, 1, 3])
 NCO_QUARTER_RATE = 1 << 22
 
+# the centre tap at NTAPS 3, the later tap at NTAPS 2
+IDENTITY_TAP = 1
+
 
 @dataclass
 class Channel:
@@ -173,11 +176,11 @@ def build(seed=1, count=4096, channel=None, tap_gain=1.5, mu_shift=2, switch=400
             config.fir = high_pass
         lane_configs.append(config)
 
-    # identity presets: output o takes component o through its centre tap from both bands
+    # identity presets: output o takes component o from both bands through one tap
     preset = np.zeros((8, OUTPUTS, NTAPS), dtype=np.int64)
-    centre = int(round(tap_gain * 1024))
+    identity = int(round(tap_gain * 1024))
     for lane in range(8):
-        preset[lane, lane // 2, 1] = centre
+        preset[lane, lane // 2, IDENTITY_TAP] = identity
 
     output_amplitude = channel.amplitude * tap_gain
     level = int(round(output_amplitude * 2048))

@@ -5,7 +5,9 @@ from .lane import NTAPS, OUTPUTS, tap_word
 LANES = 8
 WORDS_PER_SET = 6 * NTAPS
 SNAPSHOT_SLOTS = 12
-PRESET_SETS = 256 // WORDS_PER_SET
+
+# TAP_CTRL.set is four bits wide, so at NTAPS 2 the field, not the SRAM, limits the sets
+PRESET_SETS = min(16, 256 // WORDS_PER_SET)
 
 
 def record_groups(eq):

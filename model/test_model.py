@@ -29,12 +29,36 @@ def test_rounding_and_saturation():
 
 
 def test_partial_sum_saturates():
-    taps = np.full((4, 3), 0x7FF)
-    taps[1] = -0x800
-    line = np.full(3, 2047)
+    # at NTAPS 2 only (-2048) * (-2048) twice leaves the 24-bit range, by one LSB
+    taps = np.full((4, lanes.NTAPS), -0x800)
+    taps[1] = 0x7FF
+    taps[2] = 1
+    line = np.full(lanes.NTAPS, -2048)
     sums = lanes.partial_sums(taps, line)
     assert sums[0] == (1 << 23) - 1
-    assert sums[1] == -(1 << 23)
+    assert sums[1] == max(-lanes.NTAPS * 2047 * 2048, -(1 << 23))
+    assert sums[2] == -lanes.NTAPS * 2048
+    if lanes.NTAPS == 3:
+        assert sums[1] == -(1 << 23)
+
+
+def test_ntaps_from_package():
+    import tempfile
+    assert lanes.NTAPS in (2, 3)
+    with tempfile.TemporaryDirectory() as directory:
+        for text, ntaps in (("  localparam int NTAPS = 2;\n", 2), ("localparam int NTAPS=3 ;", 3)):
+            with open(f"{directory}/pkg.sv", "w") as handle:
+                handle.write(text)
+            assert lanes.read_ntaps(f"{directory}/pkg.sv") == ntaps
+        for text in ("localparam int NTAPS = 4;", "localparam NTAPS = 2;", "",
+                     "localparam int NTAPS = 2;\nlocalparam int NTAPS = 3;"):
+            with open(f"{directory}/pkg.sv", "w") as handle:
+                handle.write(text)
+            try:
+                lanes.read_ntaps(f"{directory}/pkg.sv")
+            except RuntimeError:
+                continue
+            raise AssertionError(f"accepted {text!r}")
 
 
 def test_trim_and_mixer():
@@ -57,6 +81,9 @@ def test_error_unit():
     unit = engine.ErrorUnit(ErrorConfig(mode=2, adapt_en=1, radius=1024, level=300, switch=2))
     modes = [unit.broadcast(np.array([512, 0, 0, 0]))[2] for _ in range(4)]
     assert modes == [MODE_CMA, MODE_CMA, MODE_DD, MODE_DD]
+    unit = engine.ErrorUnit(ErrorConfig(mode=3, adapt_en=1, radius=1024, level=300, switch=2))
+    modes = [unit.broadcast(np.array([512, 0, 0, 0]))[2] for _ in range(4)]
+    assert modes == [MODE_CMA, MODE_CMA, MODE_DD, MODE_DD]
     _, errors, _ = engine.ErrorUnit(ErrorConfig(mode=MODE_CMA, radius=1024)).broadcast(
         np.array([512, 0, 0, 0]))
     assert errors[0] == 224
@@ -64,9 +91,11 @@ def test_error_unit():
 
 def test_set_layout_round_trip():
     rng = np.random.default_rng(1)
-    taps = rng.integers(-2048, 2048, size=(8, 4, 3))
+    taps = rng.integers(-2048, 2048, size=(8, 4, lanes.NTAPS))
     words = storage.set_words(taps)
-    assert len(words) == 18
+    assert len(words) == storage.WORDS_PER_SET == 6 * lanes.NTAPS
+    assert storage.PRESET_SETS == {2: 16, 3: 14}[lanes.NTAPS]
+    assert storage.SNAPSHOT_SLOTS * storage.WORDS_PER_SET <= 256
     assert np.array_equal(storage.taps_from_set_words(words), taps)
     assert words[0] & 0xFFF == taps[0, 0, 0] & 0xFFF
     assert (words[0] >> 48) & 0xFFF == taps[0, 0, 1] & 0xFFF
@@ -130,7 +159,7 @@ def test_lane_against_registers():
     data = rng.integers(-400, 400, size=rows)
     err_valid = rng.random(rows) < 0.5
     err_data = rng.integers(-300, 300, size=(rows, 4))
-    taps = rng.integers(-1000, 1000, size=(4, 3))
+    taps = rng.integers(-1000, 1000, size=(4, lanes.NTAPS))
     sums, final = engine.run_lane(config, valid, data, err_valid, err_data, taps << 12)
     sums_registers, final_registers = cycle.run_lane(config, valid, data, err_valid, err_data,
                                                      taps << 12)
@@ -142,18 +171,17 @@ def test_lane_against_registers():
 def test_impulse_updates_tap_t_from_sample_m_plus_t():
     lane_configs = [lanes.LaneConfig(mu_shift=0) for _ in range(8)]
     error_config = ErrorConfig(mode=MODE_CMA, adapt_en=1, radius=1024)
-    preset = np.zeros((8, 4, 3), dtype=np.int64)
-    preset[0, 0] = [0x100, 0x200, 0x100]
+    preset = np.zeros((8, 4, lanes.NTAPS), dtype=np.int64)
+    preset[0, 0] = [0x100, 0x200, 0x100][:lanes.NTAPS]
     for row in range(100, 104):
         data = np.zeros((200, 8), dtype=np.int64)
         data[row, 0] = 256
         result = engine.TopModel(lane_configs, error_config, preset << 12).run(
             np.ones(200, dtype=bool), data)
         changed = np.flatnonzero(lanes.applied_taps(result.accumulators)[0, 0] != preset[0, 0])
-        sampled = [t for t in range(3) if (row + 7 + t + lanes.PRODUCT_EDGE) % 4 == 0]
+        sampled = [t for t in range(lanes.NTAPS)
+                   if (row + 7 + t + lanes.PRODUCT_EDGE) % 4 == 0]
         assert list(changed) == sampled
-
-
 
 
 def read_hex(path):
@@ -194,7 +222,8 @@ def decode_top_case(directory):
             preset_halves[address - 0x8000] = data
         else:
             registers[address] = data
-    words = [preset_halves[8 * w] | (preset_halves[8 * w + 4] << 32) for w in range(18)]
+    words = [preset_halves[8 * w] | (preset_halves[8 * w + 4] << 32)
+             for w in range(storage.WORDS_PER_SET)]
     control = registers[0x20]
     error_config = ErrorConfig(mode=control & 3, adapt_en=(control >> 4) & 1,
                                radius=registers[0x24], level=registers[0x28],
@@ -217,13 +246,14 @@ def test_case_files_decode():
         got = [sum((int(y[o]) & 0xFFFF) << (16 * o) for o in range(4)) for y in result.eq]
         assert got == expected and result.err_count > 0
 
+
 def test_lane_case_files_decode():
     import tempfile
     from . import gen_cases
     with tempfile.TemporaryDirectory() as directory:
         gen_cases.CASES["lane_basic"](directory, "lane_basic")
         config = lanes.LaneConfig()
-        taps = np.zeros((4, 3), dtype=np.int64)
+        taps = np.zeros((4, lanes.NTAPS), dtype=np.int64)
         fields = ["delay", None, "nco_freq", "nco_phase", "mix_en"]
         for row in read_hex(f"{directory}/lane_script.hex"):
             op, address, data = row >> 56, (row >> 48) & 0xFF, row & ((1 << 48) - 1)
@@ -244,7 +274,6 @@ def test_lane_case_files_decode():
         err_data = np.array([lanes.taps_from_word(row) for row in rows])
         sums, _ = engine.run_lane(config, valid, data, err_valid, err_data, taps << 12)
         assert [lanes.ps_word(s) for s in sums] == read_hex(f"{directory}/lane_ps.hex")
-
 
 
 def main():
