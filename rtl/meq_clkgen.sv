@@ -25,10 +25,14 @@ module meq_clkgen (
   );
 
   // The core branch passes an identical gate so that the three branch roots match in delay.
-  // Its enable is a register held at 1, not a tie, so that timing passes the clock through it.
-  always_ff @(posedge clk_root) begin
-    core_en_q <= 1'b1;
-  end
+  // Its enable is a register that holds 1 from the first edge, not a tie, so that timing
+  // passes the clock through the gate. It is a kit flop because synthesis removes a
+  // register written in RTL whose input is constant.
+  DFFHQNx1_ASAP7_75t_R u_core_en (
+    .CLK (clk_root),
+    .D   (1'b0),
+    .QN  (core_en_q)
+  );
 
   meq_cg u_cg_core (
     .clk     (clk_root),

@@ -36,6 +36,7 @@ module meq_lane #(
   end
 
   logic                        core_rst_n_q;
+  logic                        ready_q;
   logic                        half_rst_n_q;
   logic                        qtr_rst_n_q;
   logic [4:0]                  delay;
@@ -72,8 +73,13 @@ module meq_lane #(
     qtr_rst_n_q <= rst_qtr_n;
   end
 
-  // ready from the stage that holds the data path in reset
-  assign pb_ready = core_rst_n_q;
+  // The ready output has a copy of the core reset stage beside its pin, loaded on the
+  // same edge, so the port does not wait behind the reset tree. Synthesis keeps the copy.
+  always_ff @(posedge clk_core) begin
+    ready_q <= rst_core_n;
+  end
+
+  assign pb_ready = ready_q;
 
   // chains are stitched after synthesis
   assign scan_out = 4'b0000;

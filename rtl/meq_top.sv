@@ -52,9 +52,6 @@ module meq_top #(
   logic                core_rst_n_q;
   logic                half_rst_n_q;
   logic                qtr_rst_n_q;
-  logic [7:0]          lane_core_rst_n_q;
-  logic [7:0]          lane_half_rst_n_q;
-  logic [7:0]          lane_qtr_rst_n_q;
   logic [7:0]          ps_valid;
   logic [7:0][95:0]    ps_data;
   logic                err_valid;
@@ -167,20 +164,17 @@ module meq_top #(
     .rst_n_sync  (qtr_sync_n)
   );
 
-  // reset distribution, one register for the top and one for each lane
+  // reset distribution stage; each lane registers its reset pins once more
   always_ff @(posedge clk_core_g) begin
     core_rst_n_q <= core_sync_n;
-    lane_core_rst_n_q <= {8{core_sync_n}};
   end
 
   always_ff @(posedge clk_half) begin
     half_rst_n_q <= half_sync_n;
-    lane_half_rst_n_q <= {8{half_sync_n}};
   end
 
   always_ff @(posedge clk_qtr) begin
     qtr_rst_n_q <= qtr_sync_n;
-    lane_qtr_rst_n_q <= {8{qtr_sync_n}};
   end
 
   // lanes, west to east
@@ -188,9 +182,9 @@ module meq_top #(
     .clk_core   (clk_core_g),
     .clk_half   (clk_half),
     .clk_qtr    (clk_qtr),
-    .rst_core_n (lane_core_rst_n_q[0]),
-    .rst_half_n (lane_half_rst_n_q[0]),
-    .rst_qtr_n  (lane_qtr_rst_n_q[0]),
+    .rst_core_n (core_rst_n_q),
+    .rst_half_n (half_rst_n_q),
+    .rst_qtr_n  (qtr_rst_n_q),
     .pb_valid   (pb_valid[0]),
     .pb_data    (pb_data[9:0]),
     .pb_ready   (pb_ready[0]),
@@ -218,9 +212,9 @@ module meq_top #(
     .clk_core   (clk_core_g),
     .clk_half   (clk_half),
     .clk_qtr    (clk_qtr),
-    .rst_core_n (lane_core_rst_n_q[1]),
-    .rst_half_n (lane_half_rst_n_q[1]),
-    .rst_qtr_n  (lane_qtr_rst_n_q[1]),
+    .rst_core_n (core_rst_n_q),
+    .rst_half_n (half_rst_n_q),
+    .rst_qtr_n  (qtr_rst_n_q),
     .pb_valid   (pb_valid[1]),
     .pb_data    (pb_data[19:10]),
     .pb_ready   (pb_ready[1]),
@@ -248,9 +242,9 @@ module meq_top #(
     .clk_core   (clk_core_g),
     .clk_half   (clk_half),
     .clk_qtr    (clk_qtr),
-    .rst_core_n (lane_core_rst_n_q[2]),
-    .rst_half_n (lane_half_rst_n_q[2]),
-    .rst_qtr_n  (lane_qtr_rst_n_q[2]),
+    .rst_core_n (core_rst_n_q),
+    .rst_half_n (half_rst_n_q),
+    .rst_qtr_n  (qtr_rst_n_q),
     .pb_valid   (pb_valid[2]),
     .pb_data    (pb_data[29:20]),
     .pb_ready   (pb_ready[2]),
@@ -278,9 +272,9 @@ module meq_top #(
     .clk_core   (clk_core_g),
     .clk_half   (clk_half),
     .clk_qtr    (clk_qtr),
-    .rst_core_n (lane_core_rst_n_q[3]),
-    .rst_half_n (lane_half_rst_n_q[3]),
-    .rst_qtr_n  (lane_qtr_rst_n_q[3]),
+    .rst_core_n (core_rst_n_q),
+    .rst_half_n (half_rst_n_q),
+    .rst_qtr_n  (qtr_rst_n_q),
     .pb_valid   (pb_valid[3]),
     .pb_data    (pb_data[39:30]),
     .pb_ready   (pb_ready[3]),
@@ -308,9 +302,9 @@ module meq_top #(
     .clk_core   (clk_core_g),
     .clk_half   (clk_half),
     .clk_qtr    (clk_qtr),
-    .rst_core_n (lane_core_rst_n_q[4]),
-    .rst_half_n (lane_half_rst_n_q[4]),
-    .rst_qtr_n  (lane_qtr_rst_n_q[4]),
+    .rst_core_n (core_rst_n_q),
+    .rst_half_n (half_rst_n_q),
+    .rst_qtr_n  (qtr_rst_n_q),
     .pb_valid   (pb_valid[4]),
     .pb_data    (pb_data[49:40]),
     .pb_ready   (pb_ready[4]),
@@ -338,9 +332,9 @@ module meq_top #(
     .clk_core   (clk_core_g),
     .clk_half   (clk_half),
     .clk_qtr    (clk_qtr),
-    .rst_core_n (lane_core_rst_n_q[5]),
-    .rst_half_n (lane_half_rst_n_q[5]),
-    .rst_qtr_n  (lane_qtr_rst_n_q[5]),
+    .rst_core_n (core_rst_n_q),
+    .rst_half_n (half_rst_n_q),
+    .rst_qtr_n  (qtr_rst_n_q),
     .pb_valid   (pb_valid[5]),
     .pb_data    (pb_data[59:50]),
     .pb_ready   (pb_ready[5]),
@@ -368,9 +362,9 @@ module meq_top #(
     .clk_core   (clk_core_g),
     .clk_half   (clk_half),
     .clk_qtr    (clk_qtr),
-    .rst_core_n (lane_core_rst_n_q[6]),
-    .rst_half_n (lane_half_rst_n_q[6]),
-    .rst_qtr_n  (lane_qtr_rst_n_q[6]),
+    .rst_core_n (core_rst_n_q),
+    .rst_half_n (half_rst_n_q),
+    .rst_qtr_n  (qtr_rst_n_q),
     .pb_valid   (pb_valid[6]),
     .pb_data    (pb_data[69:60]),
     .pb_ready   (pb_ready[6]),
@@ -398,9 +392,9 @@ module meq_top #(
     .clk_core   (clk_core_g),
     .clk_half   (clk_half),
     .clk_qtr    (clk_qtr),
-    .rst_core_n (lane_core_rst_n_q[7]),
-    .rst_half_n (lane_half_rst_n_q[7]),
-    .rst_qtr_n  (lane_qtr_rst_n_q[7]),
+    .rst_core_n (core_rst_n_q),
+    .rst_half_n (half_rst_n_q),
+    .rst_qtr_n  (qtr_rst_n_q),
     .pb_valid   (pb_valid[7]),
     .pb_data    (pb_data[79:70]),
     .pb_ready   (pb_ready[7]),

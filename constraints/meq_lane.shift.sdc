@@ -1,0 +1,83 @@
+# scan shift: the top drives scan_clk into all three clock pins
+create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports {clk_core clk_half clk_qtr}]
+
+# uncertainty: setup 3% of each period, hold 8 ps
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift: the clock gate's test enable passes every edge
+set_case_analysis 1 [get_ports scan_mode]
+# shift: the flip-flops take SI, the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# derates, early and late, on cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# a neighbour's driver and load on every port
+# The abstract is written without drivers, because write_timing_model would
+# count one into every arc.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# every port keeps its functional budget, on scan_clk, counted from the mean
+# clock arrival at the lane's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival scan_clk]
+set half $core
+set qtr $core
+
+# playback, south edge: the top keeps 40 ps of the 650 ps port budget for its buffer
+set playback_in [get_ports {pb_valid pb_data[*]}]
+set_input_delay {*}$core -max 690 $playback_in
+set_input_delay {*}$core -min 40 $playback_in
+set_output_delay {*}$core -max 750 [get_ports pb_ready]
+set_output_delay {*}$core -min 0 [get_ports pb_ready]
+
+# partial sums: valid 250 ps after the mean arrival
+set partial_sums [get_ports {ps_valid ps_data[*]}]
+set_output_delay {*}$core -max 750 $partial_sums
+set_output_delay {*}$core -min 0 $partial_sums
+
+# resets, registered once in the top over the lane and again at the lane's edge
+set_input_delay {*}$core -max 500 [get_ports rst_core_n]
+set_input_delay {*}$core -min 40 [get_ports rst_core_n]
+set_input_delay {*}$half -max 1000 [get_ports rst_half_n]
+set_input_delay {*}$half -min 40 [get_ports rst_half_n]
+set_input_delay {*}$qtr -max 2000 [get_ports rst_qtr_n]
+set_input_delay {*}$qtr -min 40 [get_ports rst_qtr_n]
+
+# configuration bus
+set config_in [get_ports {cfg_sel cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$half -max 1000 $config_in
+set_input_delay {*}$half -min 40 $config_in
+set_output_delay {*}$half -max 1000 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$half -min 0 [get_ports {cfg_rdata[*]}]
+
+# error broadcast
+set error_in [get_ports {err_valid err_data[*]}]
+set_input_delay {*}$qtr -max 2000 $error_in
+set_input_delay {*}$qtr -min 40 $error_in
+
+# tap bus
+set tap_in [get_ports {tap_addr[*] tap_we tap_wdata[*] tap_snap}]
+set_input_delay {*}$qtr -max 2000 $tap_in
+set_input_delay {*}$qtr -min 40 $tap_in
+set_output_delay {*}$qtr -max 2000 [get_ports {tap_rdata[*]}]
+set_output_delay {*}$qtr -min 0 [get_ports {tap_rdata[*]}]
+
+# scan, wired straight to the top's scan ports
+set scan_in [get_ports {scan_mode scan_en scan_in[*]}]
+set_input_delay {*}$core -max 500 $scan_in
+set_input_delay {*}$core -min 40 $scan_in
+set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,58 @@
+export DESIGN_NAME = meq_top
+export DESIGN_NICKNAME = meq_top
+export PLATFORM = asap7
+
+# sources as sign-off reads them, less the lane: it is read from its Liberty
+# view, and its RTL would give that black box a parameter
+ifneq ($(wildcard designs/meq_top.json),)
+TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/meq_top.json)
+else
+TOP_RTL = $(wildcard rtl/*.sv)
+endif
+export VERILOG_FILES = $(filter-out rtl/meq_lane.sv,$(TOP_RTL))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/meq_top.flow.sdc
+
+# synthesis at the slow corner; the top stays flat, with the lanes and SRAMs
+# as black boxes read from their Liberty
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# the placed lane's abstract, one Liberty view a corner
+LANE_RESULTS ?= build/flow/meq_lane/results/asap7/meq_lane/base
+export LANE_LEF ?= $(LANE_RESULTS)/meq_lane.lef
+export LANE_SLOW_LIB ?= $(LANE_RESULTS)/meq_lane_slow.lib
+export LANE_FAST_LIB ?= $(LANE_RESULTS)/meq_lane_fast.lib
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(LANE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_SLOW_LIB)
+
+# later stages time both corners; the SRAM has a typical view only
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_FAST_LIB)
+
+# floorplan: the die follows from the lane's width; macros, blockages and pins
+# by script, then the scan swap, rows, taps and the power grid
+export DIE_AREA = $(shell tclsh flow/meq_top/outline.tcl $(LANE_LEF))
+export CORE_AREA = $(DIE_AREA)
+export FOOTPRINT_TCL = flow/meq_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export PRE_TAPCELL_TCL = flow/meq_top/rows.tcl
+export TAPCELL_TCL = flow/common/taps.tcl
+export PDN_TCL = flow/meq_top/pdn.tcl
+export PRE_FINAL_REPORT_TCL = flow/meq_top/layer_rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export SKIP_REPORT_METRICS = 1
+
+# signals on M1 to M7; M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

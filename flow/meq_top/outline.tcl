@@ -1,0 +1,68 @@
+# Top outline, derived from the lane abstract's size. Sourced by floorplan.tcl
+# and run by make (tclsh outline.tcl LANE_LEF) to print the die area.
+
+namespace eval meq_outline {
+  variable site_w 0.054
+  variable row_h 0.27
+  variable m4_pitch 0.048
+  # lanes go on a grid that is common to the site and the M5 tracks
+  variable lane_grid 0.432
+
+  variable strip_h 6.48
+  variable lane_channel 4.0
+  variable side_margin 10.8
+  variable band_max 12.0
+  variable sram_w 16.72
+  variable sram_h 42.0
+  variable sram_channel 10.8
+}
+
+proc meq_outline::snap {value grid} {
+  return [expr {round(floor($value / $grid + 1e-6)) * $grid}]
+}
+
+proc meq_outline::compute {lane_w lane_h} {
+  variable site_w
+  variable row_h
+  variable m4_pitch
+  variable lane_grid
+  variable strip_h
+  variable lane_channel
+  variable side_margin
+  variable band_max
+  variable sram_h
+
+  # lane pitch nearest to lane width plus the channel, on the lane grid
+  set lane_pitch [expr {round(($lane_w + $lane_channel) / $lane_grid) * $lane_grid}]
+  set lane_y $strip_h
+  set lane_top [expr {$lane_y + $lane_h}]
+  set die_w [expr {ceil((2 * $side_margin + 7 * $lane_pitch + $lane_w) / $lane_grid - 1e-6) * $lane_grid}]
+
+  # tallest row-aligned die whose SRAM row, flush with the north edge and on
+  # the M4 grid, leaves a band of at most band_max above the lanes
+  set die_h [snap [expr {$lane_top + $band_max + $sram_h}] $row_h]
+  while {[snap [expr {$die_h - $sram_h}] $m4_pitch] - $lane_top > $band_max + 1e-6} {
+    set die_h [expr {$die_h - $row_h}]
+  }
+  set sram_y [snap [expr {$die_h - $sram_h}] $m4_pitch]
+
+  return [dict create lane_pitch $lane_pitch lane_x $side_margin lane_y $lane_y lane_top $lane_top \
+    die_w [format %.3f $die_w] die_h [format %.3f $die_h] sram_y [format %.3f $sram_y] \
+    band [format %.3f [expr {$sram_y - $lane_top}]]]
+}
+
+proc meq_outline::lef_size {lef_file macro} {
+  set stream [open $lef_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp "MACRO\\s+$macro\\M.*?SIZE\\s+(\\S+)\\s+BY\\s+(\\S+)" $text -> width height]} {
+    error "no SIZE for $macro in $lef_file"
+  }
+  return [list $width $height]
+}
+
+if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
+  lassign [meq_outline::lef_size [lindex $argv 0] meq_lane] lane_w lane_h
+  set outline [meq_outline::compute $lane_w $lane_h]
+  puts "0 0 [dict get $outline die_w] [dict get $outline die_h]"
+}
