@@ -45,3 +45,10 @@ lane-abstract: lane-place
 	done
 
 -include flow/meq_top/rules.mk
+
+# the checks of every landing (.ci/run)
+.PHONY: ci
+ci:
+	scripts/ci_checks.sh
+
+-include flow/meq_lane/rules.mk

@@ -64,7 +64,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/meq_model.py",
+  "model": "model/engine.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

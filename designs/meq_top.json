@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/meq_model.py",
+  "model": "model/engine.py",
   "macros": [
     "fakeram_256x64",
     "meq_lane"

@@ -61,3 +61,6 @@ export SCAN_CHAINS = 4
 # the ready output's own copy of the core reset stage survives synthesis
 export SYNTH_CANONICALIZE_TCL = flow/common/synth_keep.tcl
 export SYNTH_KEEP_REGISTERS = core_rst_n_q ready_q
+
+# buffers added in placement join the supplies before the database is written
+export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# The checks of every landing, in order. Each prints its own log under build/ci/;
+# the summary line at the end counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "   pass"
+    passed=$((passed + 1))
+  else
+    echo "   FAIL (build/ci/$name.log)"
+    tail -n 20 "build/ci/$name.log" | sed 's/^/   | /'
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# signoff's verdict line decides; PARTIAL and OPEN exit 0, FAIL and ERROR do not
+signoff_run() {
+  signoff run -j 8 "$@"
+}
+
+# reference model
+check model python3 -m model.test_model
+
+# function: lock, design description, benches and mutants of both levels
+check lane_function signoff_run signoff/meq_lane.toml --only lock,design,bench,mutants --out build/ci/signoff_lane_function
+check top_function signoff_run signoff/meq_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
+
+# the lane, the main partition, through global placement, with its floorplan and scan rules
+check lane_place make lane-place
+check lane_floorplan make lane-check-floorplan
+check lane_early signoff_run signoff/meq_lane.toml --early build/flow/meq_lane/results/asap7/meq_lane/base/3_place.odb --out build/ci/signoff_lane_early
+
+# the top's constraints on its synthesized netlist
+check top_synth make top-synth
+check top_early signoff_run signoff/meq_top.toml --early build/flow/meq_top/results/asap7/meq_top/base/1_2_yosys.v --out build/ci/signoff_top_early
+
+if ((failed)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
