@@ -52,6 +52,7 @@
   "bench": {
     "top": "meq_lane_tb",
     "files": [
+      "tb/meq_bench_pkg.sv",
       "tb/meq_lane_tb.sv"
     ],
     "inc": [],
@@ -59,8 +60,19 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=lane_basic",
+      "+test=lane_impulse",
+      "+test=lane_fullscale",
+      "+test=datapath",
+      "+test=taps",
+      "+test=adapt",
+      "+test=fullscale",
+      "+test=rst_core",
+      "+test=rst_half",
+      "+test=rst_qtr",
+      "+test=cfg_live"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,6 +59,7 @@
   "bench": {
     "top": "meq_top_tb",
     "files": [
+      "tb/meq_bench_pkg.sv",
       "tb/meq_top_tb.sv"
     ],
     "inc": [],
@@ -66,8 +67,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=record",
+      "+test=presets",
+      "+test=axi",
+      "+test=rst_core",
+      "+test=rst_half",
+      "+test=rst_qtr",
+      "+test=mismatch",
+      "+test=cfg_live",
+      "+test=phase",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

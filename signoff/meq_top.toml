@@ -14,6 +14,7 @@ sdc = ["constraints/meq_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "meq_lane"
