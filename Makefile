@@ -13,7 +13,8 @@ LANE = $(ORFS) DESIGN_CONFIG=flow/meq_lane/config.mk WORK_HOME=build/flow/meq_la
 LANE_RESULTS = build/flow/meq_lane/results/asap7/meq_lane/base
 LANE_REPORTS = build/flow/meq_lane/reports/asap7/meq_lane/base
 
-.PHONY: lane-synth lane-floorplan lane-place lane-place-timing lane-place-picture lane-abstract
+.PHONY: lane-synth lane-floorplan lane-place lane-place-timing lane-place-picture lane-abstract \
+  lane-cts lane-grt lane-route lane-final lane-route-report lane-picture
 
 lane-synth:
 	$(LANE) synth
@@ -37,8 +38,55 @@ lane-place-picture: lane-place
 	  PICTURE_ODB=3_place.odb PICTURE_CSV=$(LANE_REPORTS)/lane_place.csv
 	$(PYTHON_EXE) flow/common/layout_picture.py $(LANE_REPORTS)/lane_place.csv $(LANE_REPORTS)/lane_place.png 500
 
-# LEF and Liberty of the placed lane for the top, one session a corner
-lane-abstract: lane-place
+# Clock tree, global route, detailed route and GDS, each stage from the
+# database of the one before, on eight threads.
+LANE_ROUTE = $(LANE) NUM_CORES=8
+
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/meq_lane/cts.tcl flow/meq_lane/clock_wires.tcl \
+  flow/common/clock_latency.tcl
+	$(LANE_ROUTE) do-cts
+
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb flow/common/port_buffers.tcl
+	$(LANE_ROUTE) do-grt
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+lane-final: $(LANE_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+	$(LANE_ROUTE) do-finish do-gds
+
+# timing, clock insertion, skew and crossings of the routed lane, one corner a session
+lane-route-report: $(LANE_RESULTS)/6_final.gds
+	for corner in slow fast; do \
+	  $(LANE) run RUN_SCRIPT=flow/meq_lane/route_report.tcl RUN_LOG_NAME_STEM=route_report_$$corner \
+	    REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef REPORT_CORNER=$$corner || exit 1; \
+	done
+
+# routed lane coloured by unit
+lane-picture: $(LANE_RESULTS)/6_final.gds
+	$(LANE) run RUN_SCRIPT=flow/common/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture_final \
+	  PICTURE_ODB=6_final.odb PICTURE_CSV=$(abspath $(LANE_REPORTS))/lane_final.csv
+	$(PYTHON_EXE) flow/common/layout_picture.py $(LANE_REPORTS)/lane_final.csv $(LANE_REPORTS)/lane_final.png 500
+
+# LEF and Liberty of the routed lane for the top, one session a corner, with
+# the extracted parasitics and the built clock tree
+lane-abstract: $(LANE_RESULTS)/6_final.gds
+	for corner in slow typical fast; do \
+	  $(LANE) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef ABSTRACT_SDC=constraints/meq_lane.flow.sdc \
+	    ABSTRACT_CORNER=$$corner || exit 1; \
+	done
+
+# LEF and Liberty of the placed lane, for a top built before the lane is routed (CI)
+lane-place-abstract: lane-place
 	for corner in slow typical fast; do \
 	  $(LANE) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_ODB=3_place.odb ABSTRACT_SDC=constraints/meq_lane.flow.sdc ABSTRACT_CORNER=$$corner || exit 1; \

@@ -26,7 +26,7 @@ been made yet.
      - The error unit takes the sample whose products loaded on a
        ``clk_qtr`` edge, exactly 8 cycles after the product register, and
        the lane captures its regressors on that edge.
-     - ``meq_top_tb +test=loop`` (a playback impulse at sample ``m``
+     - ``meq_top_tb +test=workload`` (a playback impulse at sample ``m``
        updates tap ``t`` only from the error of sample ``m + t``)
    * - R2
      - The divided clocks had no defined phase at the boundary, and
@@ -36,7 +36,7 @@ been made yet.
      - serious
      - A free-running phase counter that no reset touches, loaded by
        ``div_sync``. The three resets are independent.
-     - ``meq_top_tb +test=div_sync``, ``meq_top_tb +test=reset_core``
+     - ``meq_top_tb +test=phase``, ``meq_top_tb +test=rst_core``
        (divided clocks keep their phase while AXI and playback run)
    * - R3
      - Ports accepted transfers while the logic behind them was in reset.
@@ -47,8 +47,8 @@ been made yet.
      - ``pb_ready`` per lane, low during core reset. SRAM window accesses
        complete with SLVERR during quarter reset. ``rst_half_n`` is the
        interface's ARESETn, asserted with the master's reset.
-     - ``meq_top_tb +test=reset_core``, ``+test=reset_half`` and
-       ``+test=reset_qtr`` (mid-traffic, access in the first cycle after
+     - ``meq_top_tb +test=rst_core``, ``+test=rst_half`` and
+       ``+test=rst_qtr`` (mid-traffic, access in the first cycle after
        the release)
    * - R4
      - The ready outputs were released one edge before the logic behind
@@ -57,7 +57,7 @@ been made yet.
      - serious
      - Ready and valid outputs are forced by the same registered reset
        stage that resets the logic behind the port, in the lanes as well.
-     - The runs of R3, ``meq_lane_tb +test=resets``
+     - The runs of R3, ``meq_lane_tb +test=rst_core``, ``+test=rst_half`` and ``+test=rst_qtr``
    * - R5
      - Only the divided branches passed a clock gate (33 to 56 ps at the
        slow corner), so crossing pairs in the lanes reached the 60 ps limit
@@ -69,12 +69,12 @@ been made yet.
      - ``runs/clock_table.rst`` (later run, insertion and crossing skew
        from flat timing at both corners)
    * - R6
-     - Three full-scale products reach 12,582,912, above the 24-bit
+     - Three full-scale products (NTAPS 3) reach 12,582,912, above the 24-bit
        maximum, so the lane's partial sum wrapped and flipped the sign of
        the output and the error.
      - serious
      - The sum is formed at full width and saturated to 24 bits.
-     - ``meq_top_tb +test=fullscale``, ``meq_lane_tb +test=fullscale``
+     - ``meq_top_tb +test=gaps``, ``meq_lane_tb +test=lane_fullscale``
    * - R7
      - The 14 um logic band is a channel wherever an SRAM stands over a
        lane, above the 12 um channel limit.
@@ -127,7 +127,7 @@ been made yet.
      - minor
      - The loop is measured from a playback impulse at the product register
        to the coefficient register, at most 40 ``clk_core`` cycles.
-     - ``meq_top_tb +test=loop``
+     - ``meq_top_tb +test=workload``
    * - S1
      - Only the release of a reset was synchronized. With ``rst_qtr_n``
        falling just before a ``clk_qtr`` edge, some stages reset on that
@@ -135,8 +135,8 @@ been made yet.
      - serious
      - Both edges are synchronized by two plain flip-flops, and the minimum
        reset pulse is three periods of the domain's clock.
-     - ``meq_top_tb +test=reset_core``, ``+test=reset_half`` and
-       ``+test=reset_qtr`` (minimum pulses at every phase),
+     - ``meq_top_tb +test=rst_core``, ``+test=rst_half`` and
+       ``+test=rst_qtr`` (minimum pulses at every phase),
        ``runs/signoff_top.rst`` (later run, clock-domain crossings)
    * - S2
      - The staging register had no write mask, so a partial SRAM write
@@ -152,7 +152,7 @@ been made yet.
      - serious
      - The accumulators count accepted samples from a segment start common
        to all lanes (core reset or broadcast restart).
-     - ``meq_top_tb +test=config`` (NCO phase of every lane against the
+     - ``meq_top_tb +test=cfg_live`` (NCO phase of every lane against the
        model after a core reset and after a restart)
    * - S4
      - A half reset alone left the SRAM bridge out of step with its
@@ -161,7 +161,7 @@ been made yet.
      - Level handshake. After a half reset the request stays low for two
        ``clk_qtr`` cycles and until the acknowledge is low, and the quarter
        side abandons an access it has not started when the request falls.
-     - ``meq_top_tb +test=reset_half`` (window access in flight, then an
+     - ``meq_top_tb +test=rst_half`` (window access in flight, then an
        access in the first cycle after the release)
    * - S5
      - After a gap in the valid stream the recorder wrote some samples

@@ -46,7 +46,8 @@ check lane_place make lane-place
 check lane_floorplan make lane-check-floorplan
 check lane_early signoff_run signoff/meq_lane.toml --early build/flow/meq_lane/results/asap7/meq_lane/base/3_place.odb --out build/ci/signoff_lane_early
 
-# the top's constraints on its synthesized netlist
+# the top's constraints on its synthesized netlist, with the placed lane's views
+check lane_abstract make lane-place-abstract
 check top_synth make top-synth
 check top_early signoff_run signoff/meq_top.toml --early build/flow/meq_top/results/asap7/meq_top/base/1_2_yosys.v --out build/ci/signoff_top_early
 

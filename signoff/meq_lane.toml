@@ -1,4 +1,7 @@
 include = "signoff/meq_lane.limits.toml"
+# the divided clocks are gated from clk_core with a fixed phase, so every
+# crossing among the three is a synchronous, timed path
+related_clocks = [["clk_core", "clk_half", "clk_qtr"]]
 design = "designs/meq_lane.json"
 
 [files]
@@ -46,3 +49,20 @@ output_ns = [0.0, 2.000]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# scan is stitched by the project's scan script after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added after synthesis; scan_en is 0 in the functional mode"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no lane configuration register has bits above 25, so reads return 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no lane configuration register has bits above 25"

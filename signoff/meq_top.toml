@@ -1,4 +1,7 @@
 include = "signoff/meq_top.limits.toml"
+# the divided clocks are gated from clk_core with a fixed phase, so every
+# crossing among the three is a synchronous, timed path
+related_clocks = [["clk_core", "clk_half", "clk_qtr"]]
 design = "designs/meq_top.json"
 
 [files]
@@ -49,3 +52,10 @@ name = ["axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]
+
+# scan is stitched by the project's scan script after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added after synthesis; scan_en is 0 in the functional mode"

@@ -17,9 +17,10 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] || [string match DECAP* $master]} continue
   if {[string match TAPCELL* $master]} {
     set unit tap
-  } elseif {[regexp {^([^/.]+)[/.]} $name -> first]} {
+  } elseif {[regexp {^([^/.\\]+)[/.]} $name -> first]} {
     set unit $first
   } else {
     set unit lane

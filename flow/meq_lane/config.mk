@@ -64,3 +64,28 @@ export SYNTH_KEEP_REGISTERS = core_rst_n_q ready_q
 
 # buffers added in placement join the supplies before the database is written
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
+
+# clock tree
+# The builder makes one BUFx12 tree for each clock. Leaf clusters of at most
+# 16 sinks within 20 um held clk_half's registers within 14 ps of each other
+# at the slow corner, against 48 ps with its own choice of 30 and 50 um. The
+# hook then balances the three trees to each other and repairs timing.
+export PRE_CTS_TCL = flow/meq_lane/clock_wires.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/meq_lane/cts.tcl
+export LANE_SDC = constraints/meq_lane.flow.sdc
+
+# Hold is repaired 15 ps past zero at both corners: flat timing of the two
+# levels reads hold inside a block up to 6 ps worse than the block alone, and
+# the extracted fast corner another 6 ps.
+export HOLD_SLACK_MARGIN = 15
+
+# global route
+# The chains reach their ports after the placer's port buffers, so those
+# ports get theirs before global routing. Repair at global route keeps a 20%
+# slew margin: the scan enable's fanout nets of 60 and more SE pins read 345 ps
+# at their far pins there, against the 320 ps limit, yet were not repaired.
+export PRE_GLOBAL_ROUTE_TCL = flow/common/port_buffers.tcl
+export SLEW_MARGIN = 20

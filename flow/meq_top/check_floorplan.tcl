@@ -2,7 +2,7 @@
 # and orientation, SRAM orientation, channel widths, playback pin alignment.
 # A channel is the free strip between a macro edge and the facing macro edge
 # or core edge, measured across its width, wherever it is at least as long as
-# it is wide. The free middle of the SRAM row, between the preset and
+# it is wide and at least a row high (narrower, no cell can stand in it). The free middle of the SRAM row, between the preset and
 # snapshot pair and the record pairs, is the plan's open area for the error
 # unit and tap manager; it is reported, not counted as a channel.
 
@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set channel_limit 12.0
 set lane_grid 0.432
+set row_height 0.27
 set failures 0
 
 proc um {value} {
@@ -213,7 +214,7 @@ foreach inst $macros {
     foreach segment [facing $inst $side [lsort $macros] $core] {
       lassign $segment other depth start end
       set length [expr {$end - $start}]
-      if {$depth < 0.001 || $length < $depth} continue
+      if {$depth < $row_height || $length < $depth} continue
       switch $side {
         west {set gap [list [expr {[lindex [box_um [$inst getBBox]] 0] - $depth}] $start [lindex [box_um [$inst getBBox]] 0] $end]}
         east {set gap [list [lindex [box_um [$inst getBBox]] 2] $start [expr {[lindex [box_um [$inst getBBox]] 2] + $depth}] $end]}

@@ -13,9 +13,11 @@ export VERILOG_FILES = $(filter-out rtl/meq_lane.sv,$(TOP_RTL))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/meq_top.flow.sdc
 
-# synthesis at the slow corner; the top stays flat, with the lanes and SRAMs
-# as black boxes read from their Liberty
+# synthesis at the slow corner, the lanes and SRAMs as black boxes read from
+# their Liberty; units keep their names, so cells can be counted by unit
 export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -37,15 +39,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_FAST_LIB)
 
 # floorplan: the die follows from the lane's width; macros, blockages and pins
-# by script, then the scan swap, rows, taps and the power grid
+# by script, then the scan swap, rows and taps, and the power grid
 export DIE_AREA = $(shell tclsh flow/meq_top/outline.tcl $(LANE_LEF))
 export CORE_AREA = $(DIE_AREA)
 export FOOTPRINT_TCL = flow/meq_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
-export PRE_TAPCELL_TCL = flow/meq_top/rows.tcl
-export TAPCELL_TCL = flow/common/taps.tcl
+export TAPCELL_TCL = flow/meq_top/taps.tcl
 export PDN_TCL = flow/meq_top/pdn.tcl
 export PRE_FINAL_REPORT_TCL = flow/meq_top/layer_rc.tcl
 

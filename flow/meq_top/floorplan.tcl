@@ -4,7 +4,6 @@
 source flow/meq_top/outline.tcl
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -32,18 +31,12 @@ if {abs([um [$core xMax]] - $die_w) > 0.001 || abs([um [$core yMax]] - $die_h) >
   utl::error FLW 501 "core [um [$core xMax]] x [um [$core yMax]] differs from the outline $die_w x $die_h"
 }
 
-# u_lane3, or g_lane[3].u_lane from a generate loop
-proc lane_index {name} {
-  set name [string map {\\ {}} $name]
-  if {[regexp {u_lane(\d+)$} $name -> index] || [regexp {\[(\d+)\]\.u_lane$} $name -> index]} {
-    return $index
-  }
-  utl::error FLW 502 "lane instance $name has no index"
-}
-
 set lanes [dict create]
 foreach inst [insts_of_master meq_lane] {
-  dict set lanes [lane_index [$inst getName]] $inst
+  if {![regexp {^u_lane(\d+)$} [$inst getName] -> index]} {
+    utl::error FLW 502 "lane instance [$inst getName] has no index"
+  }
+  dict set lanes $index $inst
 }
 if {[lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7}} {
   utl::error FLW 503 "expected lanes 0 to 7, found [lsort -integer [dict keys $lanes]]"

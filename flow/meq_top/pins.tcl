@@ -79,16 +79,22 @@ set west_pitch 0.288
 place_group $west_ports west M4 [expr {$sram_bottom - 1.0 - [llength $west_ports] * $west_pitch / 2.0}] \
   $west_pitch
 
-# clocks at the north centre, scan on either side of them
+# clocks at the north centre; scan mode and enable beside them, then each
+# lane's chains on its own side of the centre, the top's chains at the east
 set centre [expr {$die_w / 2.0}]
-place_group {scan_clk clk_core div_sync} north M5 $centre 0.432
-set scan_ports [concat [port_names scan_mode] [port_names scan_en] [port_names scan_in*] [port_names scan_out*]]
-set half [expr {[llength $scan_ports] / 2}]
 set scan_pitch 0.432
-place_group [lrange $scan_ports 0 [expr {$half - 1}]] north M5 \
-  [expr {$centre - 2.0 - ($half + 1) * $scan_pitch / 2.0}] $scan_pitch
-place_group [lrange $scan_ports $half end] north M5 \
-  [expr {$centre + 2.0 + ([llength $scan_ports] - $half + 1) * $scan_pitch / 2.0}] $scan_pitch
+place_group {scan_mode scan_clk clk_core div_sync scan_en} north M5 $centre $scan_pitch
+set scan_west {}
+set scan_east {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  if {$chain < 16} {
+    lappend scan_west "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend scan_east "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+place_group $scan_west north M5 [expr {$centre - (3 + [llength $scan_west] / 2.0) * $scan_pitch}] $scan_pitch
+place_group $scan_east north M5 [expr {$centre + (3 + [llength $scan_east] / 2.0) * $scan_pitch}] $scan_pitch
 
 # every port must have a place
 set unplaced {}

@@ -38,11 +38,11 @@ top-place-timing: top-place
 
 # channel widths, lane row and macro orientations, from the database
 top-check-floorplan:
-	FLOORPLAN_ODB=$(TOP_ODB) $(OPENROAD) -no_init -exit flow/meq_top/check_floorplan.tcl
+	FLOORPLAN_ODB=$(TOP_ODB) openroad -no_init -exit flow/meq_top/check_floorplan.tcl
 
 # power feed points under the modeled bumps, for the sign-off configuration
 top-bumps:
-	BUMPS_ODB=$(TOP_ODB) $(OPENROAD) -no_init -exit flow/meq_top/bumps.tcl
+	BUMPS_ODB=$(TOP_ODB) openroad -no_init -exit flow/meq_top/bumps.tcl
 
 # global routing overflow by layer on the placed database
 top-congestion: top-place

@@ -10,33 +10,37 @@ outputs in two ping-pong banks of SRAM, and holds tap presets, tap snapshots and
 AXI4-Lite register file. The design targets ASAP7 at 1.0 GHz, with eight hardened copies of
 the lane partition `meq_lane` placed in a row in the top `meq_top`.
 
-![The lane partition at placement, cells coloured by unit](runs/lane_place_3/lane_place.png)
+<img src="runs/lane_route_1/lane_route.png" alt="The routed lane partition, cells coloured by unit" width="160">
 
-The picture shows `meq_lane` after placement (run `runs/lane_place_3`): capture and trim at
-the south edge, the NCO, the crossover FIR and the MIMO products above, and the adaptation
-at the north edge.
+The picture shows the routed `meq_lane` (run `runs/lane_route_1`), cells coloured by unit:
+capture (orange) and NCO (purple) at the south edge, the crossover FIR (pink), the MIMO
+products (blue) and the adaptation (red) towards the north edge, where the partial sums
+leave. The top with its eight lanes and ten SRAMs is in `runs/top_place_1/top_place.png`.
 
 **Status: not signed off.** The RTL, the specification, the benches and the constraints
-are at full size; both levels are placed. Clock trees, routing, GDS and the sign-off runs
-are open (see Open items).
+are at full size. The lane is routed to GDS with setup and hold met at both corners in the
+flow's own timing; the top is placed. The top's clock tree and routing, and whole sign-off
+runs of both levels, are open (see Open items).
 
 ## Targets and results
 
-Figures come from the runs named, all at commit `PENDING` unless stated otherwise.
+Each figure names its run; the runs were made from the RTL of commit `595d86d` (lane) and
+`0cf4e83` (top). Figures of the flow's own timing are not sign-off figures.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C; hold at SS and FF | PENDING | |
-| Throughput | 8 GS/s in, 4 GS/s out | PENDING | |
-| Adaptation loop | at most 10 `clk_qtr` cycles | 29 `clk_core` cycles (7.25) by design | doc/plan.rst, Adaptation loop |
-| Lane placed cells | about 27,000 | PENDING | |
-| Top placed cells | about 15,000 | PENDING | |
-| Lane utilization, shape | 58%, twice as tall as wide, M1-M6 | PENDING | |
-| Top channels | at most 12 um, M1-M7 signals, M8-M9 power | PENDING | |
-| SLVT share | at most 35% of cells | PENDING | |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | open: no clock tree yet | |
-| Skew | 100 ps in a clock, 60 ps at crossing pairs | open: no clock tree yet | |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | open: no grid analysis yet | |
+| Lane timing | 1.0 GHz at SS (0.63 V, 100 C), hold at SS and FF | routed, extracted: setup +44.9 ps (SS), hold +27.7 ps (SS), +11.4 ps (FF), no failing endpoint | `runs/lane_route_1` |
+| Top timing | as the lane | placed, ideal clocks: worst setup -12.8 ps (`clk_core` to `clk_qtr`, 3 endpoints), hold +35.5 ps | `runs/top_place_1` |
+| Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | top bench `+test=workload` (sign-off bench check) |
+| Adaptation loop | at most 10 `clk_qtr` cycles (40 `clk_core`) | 29 `clk_core` cycles by design; 30 measured at the ports from a playback impulse | `doc/plan.rst`, Adaptation loop; top bench `+test=workload` |
+| Lane cells | about 27,000 placed | 41,699 at NTAPS 2 (53,900 synthesized at NTAPS 3, so 2 is nearest) | `runs/lane_route_1`, `runs/lane_place_1` |
+| Top cells | about 15,000 placed | 31,829, of which the error unit 15,655 | `runs/top_place_1` |
+| Lane floorplan | 58%, twice as tall as wide, M1-M6 | 57.4% at placement, 59% routed; 69.39 x 138.78 um; signals on M2-M6 | `runs/lane_place_3`, `runs/lane_route_1` |
+| Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 199.3 um | `runs/top_place_1` |
+| SLVT share | at most 35% of cells | lane 28.6%, top 21.3% | `runs/lane_route_1`, `runs/top_place_1` |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided | lane alone: mean 228 ps `clk_core`, 238 ps `clk_half`, 235 ps `clk_qtr` (SS); the top's tree is open | `runs/lane_route_1` |
+| Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: spread 20.6 ps in `clk_core`, crossing pairs within 17.9 ps (SS); flat figures open | `runs/lane_route_1` |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | open: no drop analysis yet | |
 
 ## Repository
 
@@ -72,4 +76,23 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Open items
 
-PENDING
+`signoff/pending` lists every sign-off item that is not met, with its reason. In short:
+
+- The top has no clock tree, routing or GDS yet, so no level has had a whole sign-off run
+  that can pass, and the hand-off table of insertion delay and crossing skew from flat
+  timing of both levels does not exist yet.
+- The top's three failing endpoints at placement: two lane scan inputs far from the scan
+  ports, and `u_combine/hold_pending` into the preset SRAM's enable (550 um in one
+  `clk_core` cycle).
+- The top's global routing overflows over the record SRAM row (9,794 at placement): the
+  512 read-data bits of the eight record SRAMs cross the row into one multiplexer.
+- The top bench catches 19 of 30 drawn mutants (bar 85%) and covers 81.6% of lines; the
+  misses are in lane logic that the top cases do not exercise (the NCO phase sweep,
+  partial-sum saturation). The lane bench passes both bars.
+- The top's scan flip-flop swap stops on the lane macro, so the top's own flops are not
+  scan flops yet; the lanes' are, in four chains each.
+- Cell counts exceed the plan's estimates at both levels (lane 41,699 against 27,000, top
+  31,829 against 15,000), with NTAPS at its smallest legal value; the top exceeds the
+  specification's ceiling of 30,000 cells.
+- The four-state reset simulation, the scan shift simulation through every chain, flat
+  timing across the hierarchy and the static IR drop are not written yet.
