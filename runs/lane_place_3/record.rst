@@ -12,18 +12,18 @@ always-on gate from a kit flop. Made at commit 0cf4e83 plus the keep hook
 Timed at the slow corner with ideal clocks, the functional constraints, 5%
 derates and each clock's uncertainty (``place_timing.func.rpt``).
 
-==========  ==========  =======  =====  =========
+==========  ==========  =======  =====  =======
 launch      capture     setup    hold   failing
-==========  ==========  =======  =====  =========
-clk_core    clk_core      67.8    40.6  0
-clk_core    clk_half     254.6   135.7  0
-clk_core    clk_qtr      222.9    83.7  0
-clk_half    clk_core     127.2    71.9  0
-clk_half    clk_half     775.5    40.3  0
-clk_half    clk_qtr    1,067.4   173.0  0
-clk_qtr     clk_core     370.2    67.8  0
-clk_qtr     clk_qtr    1,729.7    40.6  0
-==========  ==========  =======  =====  =========
+==========  ==========  =======  =====  =======
+clk_core    clk_core       67.8   40.6  0
+clk_core    clk_half      254.6  135.7  0
+clk_core    clk_qtr       222.9   83.7  0
+clk_half    clk_core      127.2   71.9  0
+clk_half    clk_half      775.5   40.3  0
+clk_half    clk_qtr     1,067.4  173.0  0
+clk_qtr     clk_core      370.2   67.8  0
+clk_qtr     clk_qtr     1,729.7   40.6  0
+==========  ==========  =======  =====  =======
 
 The ``pb_ready`` port, at -57.1 ps in placement 2, no longer limits. The worst
 ``clk_core`` path is now the low partial product of the MIMO stage, from the
