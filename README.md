@@ -19,8 +19,9 @@ leave. The top with its eight lanes and ten SRAMs is in `runs/top_place_1/top_pl
 
 **Status: not signed off.** The RTL, the specification, the benches and the constraints
 are at full size. The lane is routed to GDS with setup and hold met at both corners in the
-flow's own timing; the top is placed. The top's clock tree and routing, and whole sign-off
-runs of both levels, are open (see Open items).
+flow's own timing, and its first whole sign-off run (`runs/signoff_lane_1`) found only the
+misses listed below; the top is placed. The top's clock tree and routing, and a passing
+sign-off run at either level, are open (see Open items).
 
 ## Targets and results
 
@@ -78,6 +79,8 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 `signoff/pending` lists every sign-off item that is not met, with its reason. In short:
 
+- The lane's scan enable drives 31 flip-flops of the configuration registers with a 366 ps
+  slew at SS, over the 320 ps limit (`runs/signoff_lane_1`).
 - The top has no clock tree, routing or GDS yet, so no level has had a whole sign-off run
   that can pass, and the hand-off table of insertion delay and crossing skew from flat
   timing of both levels does not exist yet.
