@@ -864,8 +864,12 @@ The planned lane has 27,000 placed cells, and ``NTAPS`` 2 is nearest to it,
 so ``NTAPS`` is 2. At ``NTAPS`` 3 the synthesized lane already has almost
 twice the planned cells before placement adds buffers and the clock tree. At
 ``NTAPS`` 2 it is still 58% above the plan, so the lane outline follows from
-the synthesized area (see Floorplan). The placed cell counts of the lane and
-of the top's own cells are pending first placement.
+the synthesized area (see Floorplan). At placement the lane has 40,809 cells
+(run ``runs/lane_place_3``) and once routed 41,699 (``runs/lane_route_1``).
+The top's own cells number 31,829 at placement (``runs/top_place_1``), of
+which the error unit has 15,655, against 15,000 planned and a ceiling of
+30,000 in the specification's limits. The error unit's four squarers and four
+16 x 16 products are its function, so the excess stands as an open item.
 
 SLVT cells may make up at most 35% of the cells of each level, counted by the
 project's own script.
