@@ -31,3 +31,33 @@ record             no ``runs/signoff.csv``                              open: a 
 
 A second whole run with these settings and ``--record`` was started at the
 end of the session; it is not part of this record.
+
+Second run
+----------
+
+The same database with the configuration of commit cd93d81 (related clocks,
+inserted scan, listed configuration bits), recorded into ``runs/signoff.csv``::
+
+   signoff run -j 8 signoff/meq_lane.toml --record --out build/signoff/meq_lane_full2
+
+This run still read the older pending list, so its verdict is FAIL on the same
+bookkeeping (``verdicts_run2.txt``). Against the pending list now committed,
+only one check fails: electrical, the 31 scan-enable pins above the slew limit,
+which that list names. Crossings, structure, equivalence and the RTL comparison
+now pass. Figures of the run:
+
+===========================  ==========
+figure                       value
+===========================  ==========
+setup slack                  +44.9 ps
+hold slack                   +11.4 ps
+clock latency (mean)         238 ps
+clock skew                   22.6 ps
+port skew                    11.4 ps
+clock slew (TT)              20.1 ps
+static IR drop               0.28% (1.9 mV), limit 1.0%
+power (workload)             11.2 mW
+placed cells                 41,705
+utilization                  58.6%
+router violations            0
+===========================  ==========

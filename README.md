@@ -20,7 +20,8 @@ leave. The top with its eight lanes and ten SRAMs is in `runs/top_place_1/top_pl
 **Status: not signed off.** The RTL, the specification, the benches and the constraints
 are at full size. The lane is routed to GDS with setup and hold met at both corners in the
 flow's own timing, and its first whole sign-off run (`runs/signoff_lane_1`) found only the
-misses listed below; the top is placed. The top's clock tree and routing, and a passing
+misses listed below (a second run, recorded in `runs/signoff.csv`, fails only the
+scan-enable slew against the present pending list); the top is placed. The top's clock tree and routing, and a passing
 sign-off run at either level, are open (see Open items).
 
 ## Targets and results
@@ -41,7 +42,7 @@ Each figure names its run; the runs were made from the RTL of commit `595d86d` (
 | SLVT share | at most 35% of cells | lane 28.6%, top 21.3% | `runs/lane_route_1`, `runs/top_place_1` |
 | Insertion delay | 600 ps `clk_core`, 710 ps divided | lane alone: mean 228 ps `clk_core`, 238 ps `clk_half`, 235 ps `clk_qtr` (SS); the top's tree is open | `runs/lane_route_1` |
 | Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: spread 20.6 ps in `clk_core`, crossing pairs within 17.9 ps (SS); flat figures open | `runs/lane_route_1` |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | open: no drop analysis yet | |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.28% (sign-off, fed over its M6 pins); top open | `runs/signoff_lane_1` |
 
 ## Repository
 
