@@ -90,9 +90,9 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
   `clk_core` cycle).
 - The top's global routing overflows over the record SRAM row (9,794 at placement): the
   512 read-data bits of the eight record SRAMs cross the row into one multiplexer.
-- The top bench catches 19 of 30 drawn mutants (bar 85%) and covers 81.6% of lines; the
+- The top bench catches 25 of 30 drawn mutants (bar 85%) and covers 81.6% of lines; the
   misses are in lane logic that the top cases do not exercise (the NCO phase sweep,
-  partial-sum saturation). The lane bench passes both bars.
+  partial-sum saturation, the DD error's clamp). The lane bench passes both bars.
 - The top's scan flip-flop swap stops on the lane macro, so the top's own flops are not
   scan flops yet; the lanes' are, in four chains each.
 - Cell counts exceed the plan's estimates at both levels (lane 41,699 against 27,000, top
