@@ -12,6 +12,7 @@ lane_place_2  lane     2      3_place     -57.1     -57.1   +40.6     n/a    n/a
 lane_place_3  lane     2      3_place     +67.8     0       +40.3     n/a    n/a       5,273
 top_place_1   top      2      3_place     -12.8     -25.1   +35.5     9,794  n/a       88,148
 lane_route_1  lane     2      6_final     +44.9     0       +11.4     0      0         5,384
+lane_route_2  lane     2      6_final     +35.1     0       +11.9     0      0         5,385
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
 
 Routed figures use extracted parasitics and propagated clocks; hold is the

@@ -20,8 +20,8 @@ leave. The top with its eight lanes and ten SRAMs is in `runs/top_place_1/top_pl
 **Status: not signed off.** The RTL, the specification, the benches and the constraints
 are at full size. The lane is routed to GDS with setup and hold met at both corners in the
 flow's own timing, and its first whole sign-off run (`runs/signoff_lane_1`) found only the
-misses listed below (a second run, recorded in `runs/signoff.csv`, fails only the
-scan-enable slew against the present pending list); the top is placed. The top's clock tree and routing, and a passing
+misses listed below (a second run, recorded in `runs/signoff.csv`, failed only the
+scan-enable slew, which a second routing mends in the flow's timing); the top is placed. The top's clock tree and routing, and a passing
 sign-off run at either level, are open (see Open items).
 
 ## Targets and results
@@ -80,8 +80,10 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 `signoff/pending` lists every sign-off item that is not met, with its reason. In short:
 
-- The lane's scan enable drives 31 flip-flops of the configuration registers with a 366 ps
-  slew at SS, over the 320 ps limit (`runs/signoff_lane_1`).
+- The lane was routed a second time (`runs/lane_route_2`) to mend the scan-enable slew
+  (366 ps against 320 ps in `runs/signoff_lane_1`) and the unbuffered scan ports: its
+  timing and electrical checks pass (setup +35.1 ps, hold +11.9 ps), but no whole sign-off
+  run has been made on it, and `runs/signoff.csv` still holds the first routing's figures.
 - The top has no clock tree, routing or GDS yet, so no level has had a whole sign-off run
   that can pass, and the hand-off table of insertion delay and crossing skew from flat
   timing of both levels does not exist yet.
