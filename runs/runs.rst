@@ -10,7 +10,7 @@ run           level    NTAPS  stage       WNS       TNS     hold      ovfl   DRC
 lane_place_1  lane     3      3_place     -9.0      -9.0    +40.6     n/a    n/a       6,627
 lane_place_2  lane     2      3_place     -57.1     -57.1   +40.6     n/a    n/a       5,272
 lane_place_3  lane     2      3_place     +67.8     0       +40.3     n/a    n/a       5,273
-top_place_1   top      2      3_place     -12.8     -25.1   +35.5     9,794  n/a       88,148
+top_place_1   top      2      3_place     +13.6     0       +36.2     9,198  n/a       88,135
 lane_route_1  lane     2      6_final     +44.9     0       +11.4     0      0         5,384
 lane_route_2  lane     2      6_final     +35.1     0       +11.9     0      0         5,385
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========

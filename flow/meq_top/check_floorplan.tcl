@@ -2,13 +2,13 @@
 # and orientation, SRAM orientation, channel widths, playback pin alignment.
 # A channel is the free strip between a macro edge and the facing macro edge
 # or core edge, measured across its width, wherever it is at least as long as
-# it is wide and at least a row high (narrower, no cell can stand in it). The free middle of the SRAM row, between the preset and
-# snapshot pair and the record pairs, is the plan's open area for the error
-# unit and tap manager; it is reported, not counted as a channel.
+# it is wide and at least a row high (a narrower one holds no cell). The free
+# middle of the SRAM row, between the preset and snapshot pair and the record
+# pairs, is the plan's open area for the error unit and tap manager; it is
+# reported, not counted as a channel.
 
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set channel_limit 12.0
 set lane_grid 0.432
 set row_height 0.27
@@ -44,11 +44,8 @@ set srams [dict create]
 set macros {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "meq_lane"} {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {u_lane(\d+)$} $name -> index] || [regexp {\[(\d+)\]\.u_lane$} $name -> index]} {
-      dict set lanes $index $inst
-    }
+  if {$master eq "meq_lane" && [regexp {^u_lane(\d+)$} [$inst getName] -> index]} {
+    dict set lanes $index $inst
   } elseif {$master eq "fakeram_256x64"} {
     dict set srams [$inst getName] $inst
   }

@@ -40,7 +40,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_FAST_LIB)
 
 # floorplan: the die follows from the lane's width; macros, blockages and pins
 # by script, then the scan swap, rows and taps, and the power grid
-export DIE_AREA = $(shell tclsh flow/meq_top/outline.tcl $(LANE_LEF))
+export DIE_AREA = $(shell tclsh flow/meq_top/outline.tcl $(LANE_LEF) $(SRAM_LEF))
 export CORE_AREA = $(DIE_AREA)
 export FOOTPRINT_TCL = flow/meq_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl

@@ -19,11 +19,11 @@ proc insts_of_master {master_name} {
   return $found
 }
 
-# lanes by index
+# outline from the lane's and the SRAM's sizes
 set lane_master [[ord::get_db] findMaster meq_lane]
+set sram_master [[ord::get_db] findMaster fakeram_256x64]
 set lane_w [um [$lane_master getWidth]]
-set lane_h [um [$lane_master getHeight]]
-set outline [meq_outline::compute $lane_w $lane_h]
+set outline [meq_outline::compute $lane_w [um [$lane_master getHeight]] [um [$sram_master getHeight]]]
 dict with outline {}
 
 set core [$block getCoreArea]
@@ -31,6 +31,7 @@ if {abs([um [$core xMax]] - $die_w) > 0.001 || abs([um [$core yMax]] - $die_h) >
   utl::error FLW 501 "core [um [$core xMax]] x [um [$core yMax]] differs from the outline $die_w x $die_h"
 }
 
+# lanes by index
 set lanes [dict create]
 foreach inst [insts_of_master meq_lane] {
   if {![regexp {^u_lane(\d+)$} [$inst getName] -> index]} {
@@ -70,7 +71,7 @@ if {[dict size $srams] != 10} {
 # SRAM pairs face to face: the west one mirrored so that its pins, which sit
 # on the master's west edge, face the east one's across a channel
 proc place_pair {west east x y} {
-  set east_x [expr {$x + $meq_outline::sram_w + $meq_outline::sram_channel}]
+  set east_x [expr {$x + [um [[$west getMaster] getWidth]] + $meq_outline::sram_channel}]
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
   place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
 }
@@ -80,7 +81,7 @@ place_pair [dict get $srams preset] [dict get $srams snap] 0 $sram_y
 
 # record pairs at the east edge, bank A west of bank B for each output,
 # pairs back to back
-set pair_w [expr {2 * $meq_outline::sram_w + $meq_outline::sram_channel}]
+set pair_w [expr {2 * [um [$sram_master getWidth]] + $meq_outline::sram_channel}]
 for {set output 0} {$output < 4} {incr output} {
   set x [expr {$die_w - (4 - $output) * $pair_w}]
   place_pair [dict get $srams rec_a$output] [dict get $srams rec_b$output] $x $sram_y

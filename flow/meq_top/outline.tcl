@@ -1,8 +1,8 @@
-# Top outline, derived from the lane abstract's size. Sourced by floorplan.tcl
-# and run by make (tclsh outline.tcl LANE_LEF) to print the die area.
+# Top outline, derived from the lane's and the SRAM's abstracts. Sourced by
+# floorplan.tcl, and run by make (tclsh outline.tcl LANE_LEF SRAM_LEF) to
+# print the die area.
 
 namespace eval meq_outline {
-  variable site_w 0.054
   variable row_h 0.27
   variable m4_pitch 0.048
   # lanes go on a grid that is common to the site and the M5 tracks
@@ -12,8 +12,6 @@ namespace eval meq_outline {
   variable lane_channel 4.0
   variable side_margin 10.8
   variable band_max 12.0
-  variable sram_w 16.72
-  variable sram_h 42.0
   variable sram_channel 10.8
 }
 
@@ -21,8 +19,7 @@ proc meq_outline::snap {value grid} {
   return [expr {round(floor($value / $grid + 1e-6)) * $grid}]
 }
 
-proc meq_outline::compute {lane_w lane_h} {
-  variable site_w
+proc meq_outline::compute {lane_w lane_h sram_h} {
   variable row_h
   variable m4_pitch
   variable lane_grid
@@ -30,7 +27,6 @@ proc meq_outline::compute {lane_w lane_h} {
   variable lane_channel
   variable side_margin
   variable band_max
-  variable sram_h
 
   # lane pitch nearest to lane width plus the channel, on the lane grid
   set lane_pitch [expr {round(($lane_w + $lane_channel) / $lane_grid) * $lane_grid}]
@@ -46,9 +42,9 @@ proc meq_outline::compute {lane_w lane_h} {
   }
   set sram_y [snap [expr {$die_h - $sram_h}] $m4_pitch]
 
-  return [dict create lane_pitch $lane_pitch lane_x $side_margin lane_y $lane_y lane_top $lane_top \
-    die_w [format %.3f $die_w] die_h [format %.3f $die_h] sram_y [format %.3f $sram_y] \
-    band [format %.3f [expr {$sram_y - $lane_top}]]]
+  return [dict create lane_pitch $lane_pitch lane_x $side_margin lane_y $lane_y \
+    lane_top [format %.3f $lane_top] die_w [format %.3f $die_w] die_h [format %.3f $die_h] \
+    sram_y [format %.3f $sram_y] band [format %.3f [expr {$sram_y - $lane_top}]]]
 }
 
 proc meq_outline::lef_size {lef_file macro} {
@@ -62,7 +58,9 @@ proc meq_outline::lef_size {lef_file macro} {
 }
 
 if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
-  lassign [meq_outline::lef_size [lindex $argv 0] meq_lane] lane_w lane_h
-  set outline [meq_outline::compute $lane_w $lane_h]
+  lassign $argv lane_lef sram_lef
+  lassign [meq_outline::lef_size $lane_lef meq_lane] lane_w lane_h
+  lassign [meq_outline::lef_size $sram_lef fakeram_256x64] sram_w sram_h
+  set outline [meq_outline::compute $lane_w $lane_h $sram_h]
   puts "0 0 [dict get $outline die_w] [dict get $outline die_h]"
 }

@@ -32,11 +32,11 @@ Each figure names its run; the runs were made from the RTL of commit `595d86d` (
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lane timing | 1.0 GHz at SS (0.63 V, 100 C), hold at SS and FF | routed, extracted: setup +44.9 ps (SS), hold +27.7 ps (SS), +11.4 ps (FF), no failing endpoint | `runs/lane_route_1` |
-| Top timing | as the lane | placed, ideal clocks: worst setup -12.8 ps (`clk_core` to `clk_qtr`, 3 endpoints), hold +35.5 ps | `runs/top_place_1` |
+| Top timing | as the lane | placed on the routed lane's views, ideal clocks: worst setup +13.6 ps, hold +36.2 ps | `runs/top_place_1` |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | top bench `+test=workload` (sign-off bench check) |
 | Adaptation loop | at most 10 `clk_qtr` cycles (40 `clk_core`) | 29 `clk_core` cycles by design; 30 measured at the ports from a playback impulse | `doc/plan.rst`, Adaptation loop; top bench `+test=workload` |
 | Lane cells | about 27,000 placed | 41,699 at NTAPS 2 (53,900 synthesized at NTAPS 3, so 2 is nearest) | `runs/lane_route_1`, `runs/lane_place_1` |
-| Top cells | about 15,000 placed | 31,829, of which the error unit 15,655 | `runs/top_place_1` |
+| Top cells | about 15,000 placed | 31,772, of which the error unit 15,662 | `runs/top_place_1` |
 | Lane floorplan | 58%, twice as tall as wide, M1-M6 | 57.4% at placement, 59% routed; 69.39 x 138.78 um; signals on M2-M6 | `runs/lane_place_3`, `runs/lane_route_1` |
 | Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 199.3 um | `runs/top_place_1` |
 | SLVT share | at most 35% of cells | lane 28.6%, top 21.3% | `runs/lane_route_1`, `runs/top_place_1` |
@@ -87,10 +87,10 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 - The top has no clock tree, routing or GDS yet, so no level has had a whole sign-off run
   that can pass, and the hand-off table of insertion delay and crossing skew from flat
   timing of both levels does not exist yet.
-- The top's three failing endpoints at placement: two lane scan inputs far from the scan
-  ports, and `u_combine/hold_pending` into the preset SRAM's enable (550 um in one
-  `clk_core` cycle).
-- The top's global routing overflows over the record SRAM row (9,794 at placement): the
+- The top's tightest register path at placement runs from `u_combine/hold_pending` into the
+  preset SRAM's enable, 550 um in one `clk_core` cycle (+15.6 ps, -10 ps on an earlier
+  placement).
+- The top's global routing overflows over the record SRAM row (9,198 at placement): the
   512 read-data bits of the eight record SRAMs cross the row into one multiplexer.
 - The top bench catches 25 of 30 drawn mutants (bar 85%) and covers 81.6% of lines; the
   misses are in lane logic that the top cases do not exercise (the NCO phase sweep,
