@@ -25,6 +25,10 @@ lane-floorplan:
 lane-place:
 	$(LANE) place
 
+# the placed database, for the stages after it when the build folder is empty
+$(LANE_RESULTS)/3_place.odb:
+	$(LANE) place
+
 # slack per clock pair and worst paths at placement, slow corner, ideal clocks
 lane-place-timing: lane-place
 	for mode in func shift; do \
@@ -44,7 +48,7 @@ LANE_ROUTE = $(LANE) NUM_CORES=8
 
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/meq_lane/cts.tcl flow/meq_lane/clock_wires.tcl \
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/meq_lane/cts.tcl flow/meq_lane/clock_wires.tcl flow/common/clock_tools.tcl \
   flow/common/clock_latency.tcl
 	$(LANE_ROUTE) do-cts
 
@@ -69,6 +73,11 @@ lane-route-report: $(LANE_RESULTS)/6_final.gds
 	  $(LANE) run RUN_SCRIPT=flow/meq_lane/route_report.tcl RUN_LOG_NAME_STEM=route_report_$$corner \
 	    REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef REPORT_CORNER=$$corner || exit 1; \
 	done
+
+# the lane's mean insertion delay per clock and corner, for the top's tree
+$(LANE_RESULTS)/meq_lane_slow.insertion $(LANE_RESULTS)/meq_lane_fast.insertion: $(LANE_RESULTS)/6_final.gds \
+  flow/meq_lane/route_report.tcl
+	$(MAKE) lane-route-report
 
 # routed lane coloured by unit
 lane-picture: $(LANE_RESULTS)/6_final.gds

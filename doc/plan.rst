@@ -307,8 +307,7 @@ for each polarization the power ``p = y_I^2 + y_Q^2`` and the modulus error
 ``m = sat16(R - (p >> 11))``, and decides for each component whether its
 16-QAM decision is on the inner levels ``+-A`` or the outer levels ``+-3A``
 (``3A`` if ``y >= 2A``, else ``A`` for ``y >= 0``, ``-A`` if ``y >= -2A``,
-else ``-3A`` for ``y < 0``). The squares come from squarers that add each
-symmetric pair of partial products once. The second stage is the broadcast
+else ``-3A`` for ``y < 0``). The second stage is the broadcast
 register. It holds for each output the CMA error ``e_o = sat12(round(y_o * m /
 2^11))``, with ``m`` of the output's polarization, or the decision-directed
 LMS error ``e_o = sat12(d_o - y_o)``, where the decision ``d_o`` takes its
@@ -321,6 +320,20 @@ notes that CMA is less effective for 16-QAM because its modulus is not
 constant, so the unit switches to decision-directed LMS after a programmed
 number of updates (``ERR_CTRL.mode`` 2, and mode 3 behaves the same) or on
 command (mode 1).
+
+The unit's stages are ``clk_qtr`` registers, and its multipliers are shared
+in time on ``clk_core``, which has four cycles for each sample. Each
+polarization has one squarer and one product multiplier, both of two
+``clk_core`` stages (``meq_mul``), in place of two squarers and two product
+multipliers on ``clk_qtr``. A step counter, set to 0 by the ``clk_core`` edge
+that is also a ``clk_qtr`` edge, selects the operands: the squarer takes the
+I component in step 0 and the Q component in step 1, and the product
+multiplier the polarization's first output in step 0 and its second in step 1.
+The first result is held at the end of step 2 and the second leaves the
+multiplier at the end of step 3, so both are ready at the next ``clk_qtr``
+edge. The results and the latency at the ``clk_qtr`` edges are those of the
+unshared unit, with half the multipliers. A square ``y^2`` is taken as the
+signed product ``y * y``, which equals ``|y|^2`` for every 16-bit ``y``.
 
 ``err_valid`` is set for a valid sample while ``ERR_CTRL.adapt_en`` is 1 and
 the quarter domain is out of reset. One register drives the error word to all
@@ -397,6 +410,13 @@ Memories
 Ten ``fakeram_256x64`` macros of the ASAP7 platform (single port, 256 words of
 64 bits, no write mask) sit behind the wrapper ``meq_sram``, all clocked by
 ``clk_qtr``. Read data are valid after the clock edge of the read.
+
+The bridge reads every window over one 64-bit read chain along the SRAM row.
+Each wrapper ORs its memory's word into the chain while its window is the
+selected one, from the east end of the row to the west end, where the bridge
+sits, so one bus passes the row instead of the 640 read-data bits of ten
+memories into one multiplexer. The window select is one-hot, so the chain
+gives the addressed word, and zero when no window is addressed.
 
 ================================= ============================================
 Instances                         Use

@@ -11,7 +11,8 @@ module meq_bridge (
   output logic                 ack,
   output logic [31:0]          rdata,
   input  logic [9:0]           free,
-  input  logic [9:0][63:0]     sram_rdata,
+  input  logic [63:0]          sram_word,
+  output logic [9:0]           host_rsel,
   output logic [9:0]           host_ce,
   output logic                 host_we,
   output logic [7:0]           host_addr,
@@ -23,7 +24,6 @@ module meq_bridge (
   logic                        active_q;
   logic                        ack_q;
   logic [31:0]                 rdata_q;
-  logic [63:0]                 word;
   logic [31:0]                 half_word;
   logic [31:0]                 merged;
 
@@ -50,17 +50,11 @@ module meq_bridge (
     end
   end
 
-  // addressed word, and the strobed bytes merged into its addressed half
-  always_comb begin
-    word = '0;
-    for (int k = 0; k < 10; k++) begin
-      if (select[k]) begin
-        word = sram_rdata[k];
-      end
-    end
-  end
+  // the addressed window's word arrives on the read chain along the SRAM row;
+  // the strobed bytes are merged into its addressed half
+  assign host_rsel = select;
 
-  assign half_word = upper ? word[63:32] : word[31:0];
+  assign half_word = upper ? sram_word[63:32] : sram_word[31:0];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -77,7 +71,7 @@ module meq_bridge (
   assign host_ce = select & {10{start | (active_q & write)}};
   assign host_we = active_q;
   assign host_addr = addr;
-  assign host_wdata = upper ? {merged, word[31:0]} : {word[63:32], merged};
+  assign host_wdata = upper ? {merged, sram_word[31:0]} : {sram_word[63:32], merged};
   assign ack = ack_q;
   assign rdata = rdata_q;
 

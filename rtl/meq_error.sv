@@ -1,5 +1,7 @@
 module meq_error (
   input  logic              clk,
+  input  logic              clk_core,
+  input  logic              qtr_next,
   input  logic              rst_n,
   input  logic              in_valid,
   input  logic [63:0]       in_data,
@@ -15,6 +17,13 @@ module meq_error (
 
   logic                     in_valid_q;
   logic [3:0][15:0]         in_data_q;
+  logic [1:0]               step_q;
+  logic signed [15:0]       square_in [2];
+  logic signed [31:0]       square_out [2];
+  logic signed [31:0]       first_square_q [2];
+  logic signed [15:0]       product_in [2];
+  logic signed [31:0]       product_out [2];
+  logic signed [31:0]       first_product_q [2];
   logic [31:0]              power [2];
   logic signed [21:0]       modulus [2];
   logic [3:0]               outer;
@@ -50,22 +59,65 @@ module meq_error (
     end
   end
 
-  // square from the symmetric partial products of the absolute value, about half a multiplier
-  function automatic logic [31:0] square(input logic [15:0] value);
-    logic [15:0] absolute;
-    absolute = value[15] ? 16'(-value) : value;
-    square = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (absolute[i]) begin
-        square = square + ((32'(absolute >> (i + 1)) << (2 * i + 2)) | (32'd1 << (2 * i)));
+  // Time-shared multipliers on clk_core. clk_qtr rises with the clk_core
+  // edge after which qtr_next has been 1, and step_q counts the clk_core
+  // cycles since that edge. Each polarization has one squarer and one product
+  // multiplier of two clk_core stages (meq_mul). The squarer takes the I
+  // component in step 0 and Q in step 1: I squared is held at the end of
+  // step 2, and Q squared leaves the squarer at the end of step 3, in time
+  // for the clk_qtr edge that loads the modulus error. The product multiplier
+  // takes the polarization's first output in step 0 and its second in step 1
+  // in the same way, in time for the broadcast register.
+  always_ff @(posedge clk_core) begin
+    if (qtr_next) begin
+      step_q <= 2'd0;
+    end else begin
+      step_q <= step_q + 2'd1;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_pol
+    assign square_in[p] = (step_q == 2'd0) ? $signed(in_data_q[2*p]) : $signed(in_data_q[2*p+1]);
+
+    meq_mul #(
+      .A_WIDTH (16),
+      .B_WIDTH (16)
+    ) u_square (
+      .clk (clk_core),
+      .a   (square_in[p]),
+      .b   (square_in[p]),
+      .p   (square_out[p])
+    );
+
+    always_ff @(posedge clk_core) begin
+      if (step_q == 2'd2) begin
+        first_square_q[p] <= square_out[p];
       end
     end
-  endfunction
 
-  // power and modulus error per polarization
+    assign product_in[p] = (step_q == 2'd0) ? $signed(stage_data_q[2*p]) : $signed(stage_data_q[2*p+1]);
+
+    meq_mul #(
+      .A_WIDTH (16),
+      .B_WIDTH (16)
+    ) u_product (
+      .clk (clk_core),
+      .a   (product_in[p]),
+      .b   ($signed(stage_modulus_q[p])),
+      .p   (product_out[p])
+    );
+
+    always_ff @(posedge clk_core) begin
+      if (step_q == 2'd2) begin
+        first_product_q[p] <= product_out[p];
+      end
+    end
+  end
+
+  // power and modulus error per polarization; a square is never negative
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      power[p] = square(in_data_q[2*p]) + square(in_data_q[2*p+1]);
+      power[p] = 32'(first_square_q[p]) + 32'(square_out[p]);
       modulus[p] = $signed({6'd0, radius}) - $signed({1'b0, power[p][31:11]});
     end
   end
@@ -111,7 +163,7 @@ module meq_error (
   always_comb begin
     for (int o = 0; o < 4; o++) begin
       stage_sample[o] = $signed(stage_data_q[o]);
-      product[o] = stage_sample[o] * $signed(stage_modulus_q[o/2]);
+      product[o] = (o % 2 == 0) ? first_product_q[o/2] : product_out[o/2];
       cma_rounded[o] = 22'((33'(product[o]) + 33'sd1024) >>> 11);
       if (cma_rounded[o] > 22'sd2047) begin
         cma_error[o] = 12'h7ff;

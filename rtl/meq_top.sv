@@ -112,7 +112,8 @@ module meq_top #(
   logic                host_we;
   logic [7:0]          host_addr;
   logic [63:0]         host_wdata;
-  logic [9:0][63:0]    sram_rdata;
+  logic [9:0]          host_rsel;
+  logic [10:0][63:0]   host_chain;
   logic                preset_ce;
   logic                preset_we;
   logic [7:0]          preset_addr;
@@ -127,7 +128,6 @@ module meq_top #(
   logic [7:0]          rec_we;
   logic [7:0][7:0]     rec_addr;
   logic [7:0][63:0]    rec_wdata;
-  logic [7:0][63:0]    rec_rdata;
 
   // clocks
   meq_clkgen u_clkgen (
@@ -442,6 +442,8 @@ module meq_top #(
   // error unit
   meq_error u_error (
     .clk          (clk_qtr),
+    .clk_core     (clk_core_g),
+    .qtr_next     (qtr_next),
     .rst_n        (qtr_rst_n_q),
     .in_valid     (ret_valid),
     .in_data      (ret_data),
@@ -599,7 +601,6 @@ module meq_top #(
 
   // SRAM window bridge, windows 0 preset, 1 snapshot, 2 to 5 bank A and 6 to 9 bank B
   assign host_free = {{4{rec_free[1]}}, {4{rec_free[0]}}, tap_free, tap_free};
-  assign sram_rdata = {rec_rdata, snap_rdata, preset_rdata};
 
   meq_bridge u_bridge (
     .clk        (clk_qtr),
@@ -614,102 +615,136 @@ module meq_top #(
     .ack        (br_ack),
     .rdata      (br_rdata),
     .free       (host_free),
-    .sram_rdata (sram_rdata),
+    .sram_word  (host_chain[0]),
+    .host_rsel  (host_rsel),
     .host_ce    (host_ce),
     .host_we    (host_we),
     .host_addr  (host_addr),
     .host_wdata (host_wdata)
   );
 
-  // memories, all on clk_qtr
+  // memories, all on clk_qtr; the host read chain runs from the east end of
+  // the SRAM row to the west, where the bridge sits
+  assign host_chain[10] = '0;
+
   meq_sram u_preset (
-    .clk   (clk_qtr),
-    .ce    (preset_ce),
-    .we    (preset_we),
-    .addr  (preset_addr),
-    .wdata (preset_wdata),
-    .rdata (preset_rdata)
+    .clk       (clk_qtr),
+    .ce        (preset_ce),
+    .we        (preset_we),
+    .addr      (preset_addr),
+    .wdata     (preset_wdata),
+    .rdata     (preset_rdata),
+    .rsel      (host_rsel[0]),
+    .chain_in  (host_chain[1]),
+    .chain_out (host_chain[0])
   );
 
   meq_sram u_snap (
-    .clk   (clk_qtr),
-    .ce    (snap_ce),
-    .we    (snap_we),
-    .addr  (snap_addr),
-    .wdata (snap_wdata),
-    .rdata (snap_rdata)
+    .clk       (clk_qtr),
+    .ce        (snap_ce),
+    .we        (snap_we),
+    .addr      (snap_addr),
+    .wdata     (snap_wdata),
+    .rdata     (snap_rdata),
+    .rsel      (host_rsel[1]),
+    .chain_in  (host_chain[2]),
+    .chain_out (host_chain[1])
   );
 
   meq_sram u_rec_a0 (
-    .clk   (clk_qtr),
-    .ce    (rec_ce[0]),
-    .we    (rec_we[0]),
-    .addr  (rec_addr[0]),
-    .wdata (rec_wdata[0]),
-    .rdata (rec_rdata[0])
+    .clk       (clk_qtr),
+    .ce        (rec_ce[0]),
+    .we        (rec_we[0]),
+    .addr      (rec_addr[0]),
+    .wdata     (rec_wdata[0]),
+    .rdata     (),
+    .rsel      (host_rsel[2]),
+    .chain_in  (host_chain[3]),
+    .chain_out (host_chain[2])
   );
 
   meq_sram u_rec_a1 (
-    .clk   (clk_qtr),
-    .ce    (rec_ce[1]),
-    .we    (rec_we[1]),
-    .addr  (rec_addr[1]),
-    .wdata (rec_wdata[1]),
-    .rdata (rec_rdata[1])
+    .clk       (clk_qtr),
+    .ce        (rec_ce[1]),
+    .we        (rec_we[1]),
+    .addr      (rec_addr[1]),
+    .wdata     (rec_wdata[1]),
+    .rdata     (),
+    .rsel      (host_rsel[3]),
+    .chain_in  (host_chain[5]),
+    .chain_out (host_chain[4])
   );
 
   meq_sram u_rec_a2 (
-    .clk   (clk_qtr),
-    .ce    (rec_ce[2]),
-    .we    (rec_we[2]),
-    .addr  (rec_addr[2]),
-    .wdata (rec_wdata[2]),
-    .rdata (rec_rdata[2])
+    .clk       (clk_qtr),
+    .ce        (rec_ce[2]),
+    .we        (rec_we[2]),
+    .addr      (rec_addr[2]),
+    .wdata     (rec_wdata[2]),
+    .rdata     (),
+    .rsel      (host_rsel[4]),
+    .chain_in  (host_chain[7]),
+    .chain_out (host_chain[6])
   );
 
   meq_sram u_rec_a3 (
-    .clk   (clk_qtr),
-    .ce    (rec_ce[3]),
-    .we    (rec_we[3]),
-    .addr  (rec_addr[3]),
-    .wdata (rec_wdata[3]),
-    .rdata (rec_rdata[3])
+    .clk       (clk_qtr),
+    .ce        (rec_ce[3]),
+    .we        (rec_we[3]),
+    .addr      (rec_addr[3]),
+    .wdata     (rec_wdata[3]),
+    .rdata     (),
+    .rsel      (host_rsel[5]),
+    .chain_in  (host_chain[9]),
+    .chain_out (host_chain[8])
   );
 
   meq_sram u_rec_b0 (
-    .clk   (clk_qtr),
-    .ce    (rec_ce[4]),
-    .we    (rec_we[4]),
-    .addr  (rec_addr[4]),
-    .wdata (rec_wdata[4]),
-    .rdata (rec_rdata[4])
+    .clk       (clk_qtr),
+    .ce        (rec_ce[4]),
+    .we        (rec_we[4]),
+    .addr      (rec_addr[4]),
+    .wdata     (rec_wdata[4]),
+    .rdata     (),
+    .rsel      (host_rsel[6]),
+    .chain_in  (host_chain[4]),
+    .chain_out (host_chain[3])
   );
 
   meq_sram u_rec_b1 (
-    .clk   (clk_qtr),
-    .ce    (rec_ce[5]),
-    .we    (rec_we[5]),
-    .addr  (rec_addr[5]),
-    .wdata (rec_wdata[5]),
-    .rdata (rec_rdata[5])
+    .clk       (clk_qtr),
+    .ce        (rec_ce[5]),
+    .we        (rec_we[5]),
+    .addr      (rec_addr[5]),
+    .wdata     (rec_wdata[5]),
+    .rdata     (),
+    .rsel      (host_rsel[7]),
+    .chain_in  (host_chain[6]),
+    .chain_out (host_chain[5])
   );
 
   meq_sram u_rec_b2 (
-    .clk   (clk_qtr),
-    .ce    (rec_ce[6]),
-    .we    (rec_we[6]),
-    .addr  (rec_addr[6]),
-    .wdata (rec_wdata[6]),
-    .rdata (rec_rdata[6])
+    .clk       (clk_qtr),
+    .ce        (rec_ce[6]),
+    .we        (rec_we[6]),
+    .addr      (rec_addr[6]),
+    .wdata     (rec_wdata[6]),
+    .rdata     (),
+    .rsel      (host_rsel[8]),
+    .chain_in  (host_chain[8]),
+    .chain_out (host_chain[7])
   );
 
   meq_sram u_rec_b3 (
-    .clk   (clk_qtr),
-    .ce    (rec_ce[7]),
-    .we    (rec_we[7]),
-    .addr  (rec_addr[7]),
-    .wdata (rec_wdata[7]),
-    .rdata (rec_rdata[7])
+    .clk       (clk_qtr),
+    .ce        (rec_ce[7]),
+    .we        (rec_we[7]),
+    .addr      (rec_addr[7]),
+    .wdata     (rec_wdata[7]),
+    .rdata     (),
+    .rsel      (host_rsel[9]),
+    .chain_in  (host_chain[10]),
+    .chain_out (host_chain[9])
   );
 
 endmodule

@@ -6,6 +6,8 @@ design = "designs/meq_top.json"
 
 [files]
 synth = "build/flow/meq_top/results/asap7/meq_top/base/1_2_yosys.v"
+odb = "build/flow/meq_top/results/asap7/meq_top/base/6_final.odb"
+gds = "build/flow/meq_top/results/asap7/meq_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,6 +24,7 @@ model = ["tb/fakeram_256x64.sv"]
 [[macro]]
 name = "meq_lane"
 lef = "build/flow/meq_lane/results/asap7/meq_lane/base/meq_lane.lef"
+gds = "build/flow/meq_lane/results/asap7/meq_lane/base/6_final.gds"
 lib = { slow = "build/flow/meq_lane/results/asap7/meq_lane/base/meq_lane_slow.lib", typical = "build/flow/meq_lane/results/asap7/meq_lane/base/meq_lane_typical.lib", fast = "build/flow/meq_lane/results/asap7/meq_lane/base/meq_lane_fast.lib" }
 
 # The project's own budgets. div_sync comes from the chip beside the clock

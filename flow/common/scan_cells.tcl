@@ -3,6 +3,10 @@
 # Clock gates are left alone: their test enable is scan_mode.
 proc ::scan_twin {master} {
   set name [$master getName]
+  # hardened blocks and memories keep their own scan, or have none
+  if {[$master isBlock]} {
+    return ""
+  }
   if {[string match ICG* $name] || [string match SDFH* $name]} {
     return ""
   }

@@ -50,6 +50,7 @@ puts $out ""
 # insertion delay and skew of each clock at its registers
 puts $out [format "%-10s %10s %10s %10s %10s %10s" clock registers "min ps" "mean ps" "max ps" "spread ps"]
 set latency {}
+set insertion {}
 foreach clock $clocks {
   set pins [clock_register_pins $clock]
   set times {}
@@ -62,10 +63,24 @@ foreach clock $clocks {
   }
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
-  puts $out [format "%-10s %10d %10.1f %10.1f %10.1f %10.1f" $clock [llength $times] $low \
-    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set insertion $clock [format %.1f $mean]
+  puts $out [format "%-10s %10d %10.1f %10.1f %10.1f %10.1f" $clock [llength $times] $low $mean $high \
+    [expr {$high - $low}]]
 }
 puts $out ""
+
+# The mean insertion delay of each clock from the block's pin, beside its
+# views: the top's clock tree balances its own registers against it.
+if {$mode eq "func"} {
+  set file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
+  puts $file "# mean clock insertion delay in ps from the pin to the registers, $corner corner,"
+  puts $file "# written by flow/meq_lane/route_report.tcl from $::env(REPORT_ODB) and $::env(REPORT_SPEF)"
+  dict for {clock mean} $insertion {
+    puts $file "$clock $mean"
+  }
+  close $file
+}
 
 # arrival offsets of the register pairs that cross between clocks
 puts $out [format "%-10s %-10s %8s %14s %14s %14s" launch capture pairs "min offset ps" "max offset ps" "worst ps"]

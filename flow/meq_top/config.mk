@@ -57,3 +57,37 @@ export SKIP_REPORT_METRICS = 1
 # signals on M1 to M7; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# scan: the top's own flip-flops in four chains, scan_in and scan_out 32 to
+# 35 (0 to 31 are the lanes'), each chain on one clock tree, stitched once
+# cells have places; a reset synchronizer's first stage goes right before its
+# second, so that no chain ends on it
+export PRE_RESIZE_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 32
+export SCAN_SYNC_FIRST = *meta_q*
+
+# buffers added in placement join the supplies before the database is written
+export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
+
+# clock tree
+# The hook ahead of the builder splits each clock generator gate's output
+# into a trunk of equal lengths to the eight lane pins and a net of the top's
+# own registers; the builder builds only those nets. The hook after it hangs
+# the SRAMs on the clk_qtr register tree, brings lane and top registers of
+# every clock to one arrival, and repairs timing against the built tree.
+export PRE_CTS_TCL = flow/meq_top/clock_trunks.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L -repair_clock_nets \
+  -clk_nets {clk_core_regs clk_half_regs clk_qtr_regs}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/meq_top/cts.tcl
+export TOP_SDC = constraints/meq_top.flow.sdc
+
+# Hold is repaired 15 ps past zero at both corners, as in the lane.
+export HOLD_SLACK_MARGIN = 15
+
+# global route: every switching port gets a buffer of its own, and repair
+# keeps a 20% slew margin, as in the lane
+export PRE_GLOBAL_ROUTE_TCL = flow/common/port_buffers.tcl
+export SLEW_MARGIN = 20

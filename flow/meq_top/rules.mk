@@ -14,8 +14,14 @@ $(TOP_LANE)/%: $(TOP_LANE_ABSTRACT)/%
 	mkdir -p $(TOP_LANE)
 	cp $< $@
 
+# the lane's mean insertion delay per clock, written by its route report,
+# for the top's clock balance
+TOP_LANE_INSERTION = $(TOP_LANE)/meq_lane_slow.insertion $(TOP_LANE)/meq_lane_fast.insertion
+
 TOP = $(ORFS) DESIGN_CONFIG=flow/meq_top/config.mk WORK_HOME=$(TOP_WORK) LANE_LEF=$(TOP_LANE)/meq_lane.lef \
-  LANE_SLOW_LIB=$(TOP_LANE)/meq_lane_slow.lib LANE_FAST_LIB=$(TOP_LANE)/meq_lane_fast.lib
+  LANE_SLOW_LIB=$(TOP_LANE)/meq_lane_slow.lib LANE_FAST_LIB=$(TOP_LANE)/meq_lane_fast.lib \
+  LANE_INSERTION_SLOW=$(abspath $(TOP_LANE))/meq_lane_slow.insertion \
+  LANE_INSERTION_FAST=$(abspath $(TOP_LANE))/meq_lane_fast.insertion
 
 .PHONY: top-synth top-floorplan top-place top-place-timing top-check-floorplan top-bumps top-congestion \
   top-picture
@@ -53,3 +59,39 @@ top-picture:
 	$(TOP) run RUN_SCRIPT=flow/common/layout_picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_ODB=3_place.odb PICTURE_CSV=$(abspath $(TOP_REPORTS))/picture.csv
 	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_REPORTS)/picture.csv $(TOP_REPORTS)/top_place.png 1400
+
+# Clock tree, global route, detailed route and GDS, each stage from the
+# database of the one before, on eight threads.
+TOP_ROUTE = $(TOP) NUM_CORES=8
+
+.PHONY: top-cts top-grt top-route top-final top-route-report top-final-picture
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) top-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_INSERTION) flow/meq_top/clock_trunks.tcl \
+  flow/meq_top/cts.tcl flow/common/clock_tools.tcl flow/common/clock_latency.tcl
+	$(TOP_ROUTE) do-cts
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/common/port_buffers.tcl
+	$(TOP_ROUTE) do-grt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ROUTE) do-finish do-gds
+
+# picture of the routed top, cells coloured by unit
+top-final-picture: $(TOP_RESULTS)/6_final.gds
+	$(TOP) run RUN_SCRIPT=flow/common/layout_picture.tcl RUN_LOG_NAME_STEM=picture_final \
+	  PICTURE_ODB=6_final.odb PICTURE_CSV=$(abspath $(TOP_REPORTS))/picture_final.csv
+	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_REPORTS)/picture_final.csv $(TOP_REPORTS)/top_final.png 1400

@@ -1,0 +1,137 @@
+# Top clock structure ahead of the tree builder.
+#
+# The clock generator's three gates (u_clkgen, branches u_cg_core, u_cg_half
+# and u_cg_qtr) drive the whole top. Each gate's output is split here into:
+#   - a trunk to the eight lanes' clock pins: a binary tree of BUFx12 along
+#     the band above the lane row, with its root over the row's centre, so
+#     that every lane pin sits behind three buffers and equal wire lengths;
+#   - the net CLOCK_regs, behind a buffer at the gate, with the top's own
+#     registers: the tree builder builds only these nets (CTS_ARGS -clk_nets);
+#   - the SRAMs' clock pins (clk_qtr), taken off before the builder and hung
+#     on the clk_qtr register tree after it (flow/meq_top/cts.tcl), so that
+#     the builder does not put them on a macro tree of their own.
+# Clock wires are estimated at M5's resistance, where the trees are routed.
+
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cell BUFx12_ASAP7_75t_L
+set root_cell BUFx24_ASAP7_75t_L
+
+proc ::um_of {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# a clock buffer of master cell_name at x y (um), from net input_net to a new
+# net of the buffer's name
+proc ::place_clock_buffer {cell_name name x y input_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 801 "clock trunk: no master $cell_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# the gate output of each branch
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[regexp {u_clkgen[./]u_cg_(core|half|qtr)[./]} [$inst getName] -> branch]} {
+    dict set gates clk_$branch $inst
+  }
+}
+if {[lsort [dict keys $gates]] ne {clk_core clk_half clk_qtr}} {
+  utl::error FLW 802 "clock trunk: expected the three clock generator gates, found [dict keys $gates]"
+}
+
+# lanes by index, and the band above the lane row
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "meq_lane" && [regexp {^u_lane(\d)$} [$inst getName] -> index]} {
+    dict set lanes $index $inst
+  }
+}
+if {[lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7}} {
+  utl::error FLW 803 "clock trunk: expected lanes 0 to 7, found [dict keys $lanes]"
+}
+set lane_top [um_of [[[dict get $lanes 0] getBBox] yMax]]
+
+set index 0
+dict for {clock gate} $gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set gate_box [$gate getBBox]
+  set gate_x [um_of [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]]
+  set gate_y [um_of [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]]
+
+  # sort the gate's loads
+  set lane_pins {}
+  set others {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "meq_lane"} {
+      if {[[$iterm getMTerm] getName] ne $clock} {
+        utl::error FLW 804 "clock trunk: $clock reaches lane pin [[$iterm getMTerm] getName]"
+      }
+      regexp {^u_lane(\d)$} [[$iterm getInst] getName] -> lane
+      dict set lane_pins $lane $iterm
+    } elseif {[$master getName] eq "fakeram_256x64"} {
+      # hung on the register tree after the builder
+      $iterm disconnect
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[dict size $lane_pins] != 8} {
+    utl::error FLW 805 "clock trunk: $clock reaches [dict size $lane_pins] lane pins, not 8"
+  }
+
+  # x of each lane pin
+  set pin_x {}
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set box [[dict get $lane_pins $lane] getBBox]
+    dict set pin_x $lane [um_of [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+
+  # trunk: root over the row's centre, then the centres of four lanes, then
+  # of two; each level a little higher in the band for each clock
+  set y [expr {$lane_top + 1.5 + 2.0 * $index}]
+  set mean [expr {([dict get $pin_x 3] + [dict get $pin_x 4]) / 2}]
+  set root_net [place_clock_buffer $root_cell ${clock}_trunk $mean $y $gate_net]
+  foreach group {0 1} {
+    set x [expr {([dict get $pin_x [expr {4 * $group + 1}]] + [dict get $pin_x [expr {4 * $group + 2}]]) / 2}]
+    set group_net [place_clock_buffer $trunk_cell ${clock}_trunk_$group $x $y $root_net]
+    foreach pair {0 1} {
+      set first [expr {4 * $group + 2 * $pair}]
+      set x [expr {([dict get $pin_x $first] + [dict get $pin_x [expr {$first + 1}]]) / 2}]
+      set pair_net [place_clock_buffer $trunk_cell ${clock}_trunk_${group}_$pair $x $y $group_net]
+      foreach lane [list $first [expr {$first + 1}]] {
+        set iterm [dict get $lane_pins $lane]
+        $iterm disconnect
+        $iterm connect $pair_net
+      }
+    }
+  }
+
+  # the top's own registers behind a buffer at the gate
+  set regs_net [place_clock_buffer $trunk_cell ${clock}_regs $gate_x $gate_y $gate_net]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $regs_net
+  }
+  utl::info FLW 806 [format "clock trunk %s: root at %.1f %.1f um, 8 lane pins; %d top sinks on %s" \
+    $clock $mean $y [llength $others] ${clock}_regs]
+  incr index
+}
+
+global_connect

@@ -1,0 +1,236 @@
+# Top clock trees after the tree builder (POST_CTS_TCL).
+#
+# 1. Each SRAM's clock pin, taken off by flow/meq_top/clock_trunks.tcl, gets
+#    a buffer of its own beside it, fed from the input net of the nearest
+#    leaf buffer of the clk_qtr register tree, so that it is clocked at the
+#    arrival of the clk_qtr registers.
+# 2. For each clock, the lanes' registers (arrival at the lane pin plus the
+#    lane's own insertion delay, read from the lane's .insertion files) and
+#    the top's registers are brought to one arrival at the slow corner: the
+#    design target of 520 ps, or the latest branch if that is later. Delay
+#    buffers go in at the root of each branch, behind the trunk's root buffer
+#    and behind the register tree's buffer.
+# 3. The constraints are read again, so that the port budgets count from the
+#    built tree, and timing is repaired.
+source flow/common/clock_latency.tcl
+source flow/common/clock_tools.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clocks {clk_core clk_half clk_qtr}
+set target_ps 520.0
+set pad_cell BUFx4_ASAP7_75t_L
+
+proc ::um_of {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc ::box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the lane's mean insertion delay per clock and corner
+set lane_insertion {}
+foreach corner {slow fast} {
+  set name LANE_INSERTION_[string toupper $corner]
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    utl::error FLW 811 "clock balance: no lane insertion file for the $corner corner ($name)"
+  }
+  set stream [open $::env($name)]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(clk_\w+) ([0-9.]+)$} $line -> clock time]} {
+      utl::error FLW 812 "clock balance: unread line in $::env($name): $line"
+    }
+    dict set lane_insertion $clock $corner $time
+  }
+  close $stream
+}
+foreach clock $clocks {
+  foreach corner {slow fast} {
+    if {![dict exists $lane_insertion $clock $corner]} {
+      utl::error FLW 813 "clock balance: no lane insertion for $clock at the $corner corner"
+    }
+  }
+}
+
+# 1. SRAM clock pins on the clk_qtr register tree
+set leaf_buffers {}
+proc ::collect_leaves {net} {
+  upvar 1 leaf_buffers leaf_buffers
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      set below_registers 0
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal] && ![regexp {^(BUF|CKBUF)} [[[$load getInst] getMaster] getName]]} {
+          set below_registers 1
+        }
+      }
+      if {$below_registers} {
+        lappend leaf_buffers $inst
+      }
+      collect_leaves $output
+    }
+  }
+}
+collect_leaves [$block findNet clk_qtr_regs]
+if {![llength $leaf_buffers]} {
+  utl::error FLW 814 "clock balance: the clk_qtr register tree has no leaf buffers"
+}
+set srams 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne "NULL"} {
+    utl::error FLW 815 "clock balance: [$inst getName]/clk is still connected"
+  }
+  lassign [box_centre [$pin getBBox]] px py
+  set nearest ""
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set name "[string map {/ _ . _} [$inst getName]]_clk"
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  utl::info FLW 816 [format "clock balance: %s clocked beside leaf %s, %.1f um away" [$inst getName] \
+    [$nearest getName] [um_of $best]]
+  incr srams
+}
+global_connect
+detailed_placement
+
+# propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# 2. balance the lanes' and the top's registers of each clock
+proc ::top_register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+# {corner mean} over a list of pins
+proc ::mean_latency {pins} {
+  set sums {}
+  dict for {pin corners} [pin_latencies $pins] {
+    if {![dict exists $corners slow] || ![dict exists $corners fast]} {
+      utl::error FLW 823 "clock balance: no propagated clock arrival at $pin for both corners"
+    }
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  return [dict map {corner times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+# branch: {net probe offset}: delay buffers go after the net's driver; the
+# probe pin's arrival plus offset is the branch's register arrival
+set branches {}
+foreach clock $clocks {
+  set lane_pins [lmap lane {0 1 2 3 4 5 6 7} {string cat u_lane$lane/$clock}]
+  set lane_mean [mean_latency $lane_pins]
+  set probe [lindex $lane_pins 0]
+  set probe_time [mean_latency [list $probe]]
+  set offset [dict map {corner time} $lane_mean {
+    expr {$time - [dict get $probe_time $corner] + [dict get $lane_insertion $clock $corner]}
+  }]
+  dict set branches "$clock lanes" [list ${clock}_trunk $probe $offset]
+
+  set pins [top_register_pins $clock]
+  if {![llength $pins]} {
+    utl::error FLW 817 "clock balance: no top registers on $clock"
+  }
+  set top_mean [mean_latency $pins]
+  set probe [lindex $pins 0]
+  set probe_time [mean_latency [list $probe]]
+  set offset [dict map {corner time} $top_mean {expr {$time - [dict get $probe_time $corner]}}]
+  dict set branches "$clock top" [list ${clock}_regs $probe $offset]
+}
+
+# {corner ps} of a branch's register arrival
+proc ::branch_arrival {branch} {
+  lassign $branch net probe offset
+  set time [mean_latency [list $probe]]
+  return [dict map {corner value} $time {expr {$value + [dict get $offset $corner]}}]
+}
+
+proc ::arrival_text {arrival} {
+  return [join [lmap {corner value} $arrival {format "%s %.1f ps" $corner $value}] ", "]
+}
+
+set target $target_ps
+dict for {label branch} $branches {
+  set arrival [branch_arrival $branch]
+  utl::info FLW 818 "clock balance $label before: [arrival_text $arrival]"
+  set target [expr {max($target, [dict get $arrival slow])}]
+}
+utl::info FLW 819 [format "clock balance: register arrival target %.1f ps at the slow corner" $target]
+
+dict for {label branch} $branches {
+  set net [lindex $branch 0]
+  set arrival [branch_arrival $branch]
+  set count 0
+  while {$count < 40} {
+    set name [add_clock_buffer $net $pad_cell [string map {" " _} $label]_delay_$count]
+    estimate_parasitics -placement
+    set padded [branch_arrival $branch]
+    if {abs([dict get $padded slow] - $target) >= abs([dict get $arrival slow] - $target)} {
+      remove_clock_buffer $name
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $padded
+    incr count
+  }
+  utl::info FLW 820 "clock balance $label: $count x $pad_cell, [arrival_text $arrival]"
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# insertion delay of each clock's top registers after balancing
+foreach clock $clocks {
+  set latency [pin_latencies [top_register_pins $clock]]
+  set times {}
+  dict for {pin corners} $latency {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  dict for {corner values} $times {
+    utl::info FLW 821 [format "clock %s top registers %s: insertion %.1f to %.1f ps, mean %.1f ps" $clock \
+      $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  utl::info FLW 822 "clock $clock lane registers: [arrival_text [branch_arrival [dict get $branches "$clock lanes"]]]"
+}
+
+# port budgets from the balanced tree, then repair
+read_sdc $::env(TOP_SDC)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
