@@ -814,6 +814,8 @@ lane  hand-off toggle (``clk_qtr``)                toggle copy (``clk_core``)
 lane  configuration (``clk_half``)                 data path stages (``clk_core``)
 lane  configuration (``clk_half``)                 adaptation (``clk_qtr``)
 top   second return register (``clk_core``)        error unit input (``clk_qtr``)
+top   error unit input and stage 1 (``clk_qtr``)   shared multipliers (``clk_core``)
+top   shared multipliers (``clk_core``)            error unit stages (``clk_qtr``)
 top   packing holding register (``clk_core``)      recorder (``clk_qtr``)
 top   register file (``clk_half``)                 combiner and packing (``clk_core``)
 top   register file (``clk_half``)                 error unit, recorder, tap manager and

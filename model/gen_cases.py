@@ -4,8 +4,9 @@ import os
 import numpy as np
 
 from . import caseio, engine, scenario, storage
+from .fixed import round_shift, sat
 from . import lane as lanes
-from .error_unit import ErrorConfig, MODE_CMA, err_word
+from .error_unit import ErrorConfig, ErrorUnit, MODE_CMA, MODE_DD, decision, err_word
 
 # register map
 CTRL = 0x0004
@@ -409,6 +410,298 @@ def fullscale_case(directory, case, seed=7, rows=1024):
     save_top(directory, case, script, valid, data, result.eq, description)
 
 
+def psum_rails_case(directory, case, railed, sweep=256):
+    """Partial sums of the lanes in `railed` held at the 24-bit rails while one vernier lane
+    per output sweeps the octet sum's remainder below one output LSB.
+
+    Output o sums the railed lane, whose taps lie at or next to -0x800 and 0x7ff, and the
+    vernier lane of output o through its tap (1, 0, ..), with a trim gain of 0x200 so that
+    x_f is the playback value itself. The other verniers reach output o through taps of -0x800 and add only
+    multiples of 2048. The sweep passes the vernier value that puts the octet sum exactly
+    half an output LSB above the rail's rounding, so a partial sum that is off its rail by
+    any amount changes the rounded output."""
+    verniers = [lane for lane in range(8) if lane not in railed]
+    rail_gain = 0x804
+    lane_configs = [lanes.LaneConfig(adapt_en=0) for _ in range(8)]
+    for lane in railed:
+        lane_configs[lane].gain = rail_gain
+    for lane in verniers:
+        lane_configs[lane].gain = 0x200
+    error_config = ErrorConfig(mode=MODE_CMA, adapt_en=0)
+
+    # railed lanes: XI and YQ at the upper rail for -512, XQ just below it, YI towards the
+    # lower rail; a playback of +511 gives 2047 after the trim and moves each sum the other way
+    rail_taps = {0: [-0x800] * 3, 1: [-0x800, -0x7FF, -0x800], 2: [0x7FF] * 3, 3: [-0x800] * 3}
+    preset = np.zeros((8, 4, lanes.NTAPS), dtype=np.int64)
+    for lane in railed:
+        for o in range(4):
+            preset[lane, o] = rail_taps[o][:lanes.NTAPS]
+    for o, lane in enumerate(verniers):
+        preset[lane, :, :] = -0x800
+        preset[lane, o, :] = 0
+        preset[lane, o, 0] = 1
+
+    # the remainder that sits half an LSB above the upper rail's rounding is -511 mod 1024,
+    # and +511 below the lower rail
+    upper = np.arange(-512, -512 + sweep)
+    lower = np.arange(512 - sweep, 512)
+    rows = []
+    for lane in railed:
+        for level, values in ((-512, upper), (511, lower)):
+            for value in values:
+                row = np.zeros(8, dtype=np.int64)
+                row[lane] = level
+                row[verniers] = value
+                rows.append(row)
+            rows += [np.zeros(8, dtype=np.int64)] * 8
+    data = np.array(rows)
+    valid = np.ones(len(rows), dtype=bool)
+
+    result = engine.TopModel(lane_configs, error_config,
+                             accumulators=preset << 12).run(valid, data)
+    script = caseio.TopScript()
+    configure_lanes(script, lane_configs)
+    configure_error(script, error_config)
+    write_words(script, PRESET_WINDOW, 0, storage.set_words(preset))
+    load_preset(script, 0)
+    script.wait(SETTLE_CYCLES)
+    script.play()
+    script.wait_end(DRAIN_CYCLES)
+    script.end()
+
+    lines = np.stack([lanes.regressors(lanes.front_end(data[:, l], lane_configs[l]))
+                      for l in range(8)])
+    raw = (preset[:, None] * lines[:, :, None, :]).sum(axis=3)
+    high = raw > (1 << 23) - 1
+    low = raw < -(1 << 23)
+    octet = lanes.partial_sums(preset[:, None], lines).sum(axis=0)
+    critical = 0
+    for lane in railed:
+        ps = lanes.partial_sums(preset[lane], lines[lane])
+        critical += int(np.count_nonzero((ps == (1 << 23) - 1) & ((octet + 512) % 1024 == 0)))
+        critical += int(np.count_nonzero((ps == -(1 << 23)) & ((octet + 512) % 1024 == 1023)))
+    assert critical >= 2 * len(railed)
+    description = [f"case {case}: lanes {list(railed)} take turns at the partial-sum rails "
+                   f"(trim gain {rail_gain:#x}, playback -512 and +511, taps -0x800 and "
+                   f"0x7ff), lanes {verniers} sweep {sweep} values each side as the "
+                   "verniers of XI, XQ, YI and YQ (trim gain 0x200, tap 1 on their own "
+                   "output, -0x800 on the others); adaptation off",
+                   f"rows {len(rows)}; partial sums above the upper rail {int(high.sum())}, "
+                   f"below the lower rail {int(low.sum())} (NTAPS {lanes.NTAPS})",
+                   f"railed partial sums whose octet sum sits on a rounding edge: {critical}"]
+    save_top(directory, case, script, valid, data, result.eq, description)
+
+
+def dd_rail_outputs(level):
+    """Sampled outputs whose decision-directed differences d - y lie around and beyond
+    both 12-bit clamps."""
+    def output_for(difference):
+        # the slicer puts y >= 2A on 3A and y < -2A on -3A
+        return 3 * level - difference if difference <= -level else -3 * level - difference
+
+    inner = [2047, 2046, 2040, 2030, 2018, 2017, 2016, 2015, 2000, 1900, 1024]
+    outer = [2048, 2049, 2050, 2060, 2100, 2300, 2600, 3100, 4000, 5000, 6000]
+    differences = []
+    for magnitude in inner + outer:
+        differences.append([-magnitude] * 4)
+        differences.append([magnitude] * 4)
+    differences.append([-2047, -2017, -2049, -3000])
+    differences.append([2047, 2017, 2049, 3000])
+    differences.append([-1, 5, -700, 1500])
+    outputs = [[output_for(d) for d in row] for row in differences]
+    for row, wanted in zip(differences, outputs):
+        assert [decision(y, level) - y for y in wanted] == row
+    return outputs
+
+
+def cma_rail_outputs(radius):
+    """Sampled outputs whose constant-modulus products y m / 2^11, before the clamp, lie
+    nearest to values around and beyond both 12-bit limits. All four outputs have the same
+    magnitude, so both polarizations have the same modulus error m."""
+    def unclamped(a):
+        power = 2 * a * a
+        modulus = sat(radius - (power >> 11), 16)
+        return round_shift(a * modulus, 11)
+
+    wanted = [1500, 2040, 2047, 2048, 2049, 2060, 2300, 3000, 4000]
+    outputs = []
+    for value in wanted + [-v for v in wanted]:
+        a = min(range(-2400, 2401), key=lambda a: (abs(unclamped(a) - value), abs(a)))
+        outputs.append([a, a, a, a])
+        outputs.append([-a, -a, -a, -a])
+    return outputs
+
+
+def error_rails_case(directory, case, mode, spacing=64):
+    """Errors set one by one around and beyond both 12-bit clamps, each read back through
+    one tap update of a probe lane.
+
+    Lanes 0 to 3 set output o at the sampled output exactly, y_o = p(n) + 4 p(n - 1) + 8 c,
+    with p from lane o (taps 0x100 and 0x400) and c from lane 4 (taps 0x400 on all
+    outputs); none of them adapts. Lane 7 adapts with mu_shift 0 and plays a single -512 or
+    +511 at the sampled output's regressor position t, so that its update is
+    e_o * (-2048) or e_o * 2044 and every error value moves the applied tap. The probe's
+    own taps add round(x_f w_(o,t) / 2^10) to y, which the drive takes into account. The
+    probe taps show on eq_data whenever the next impulse passes its MIMO line. The last
+    updates drive the tap accumulators into both saturation limits."""
+    level = 64
+    radius = 1690
+    error_config = ErrorConfig(mode=mode, adapt_en=1, level=level, radius=radius, switch=0)
+    lane_configs = [lanes.LaneConfig(adapt_en=0, mu_shift=0) for _ in range(8)]
+    lane_configs[7].adapt_en = 1
+    preset = np.zeros((8, 4, lanes.NTAPS), dtype=np.int64)
+    for o in range(4):
+        preset[o, o, 0] = 0x100
+        preset[o, o, 1] = 0x400
+    preset[4, :, :2] = 0x400
+
+    if mode == MODE_DD:
+        targets = dd_rail_outputs(level)
+        # errors of -2048 and +2047, for the saturation of the tap 0 accumulators
+        low = dd_rail_outputs(level)[0]
+        high = dd_rail_outputs(level)[1]
+    else:
+        targets = cma_rail_outputs(radius)
+        # the smallest output whose error reaches the lower clamp, and its negative
+        clamped = [y for y in targets
+                   if ErrorUnit(error_config).broadcast(np.array(y))[1][0] == -2048]
+        low = min(clamped, key=lambda y: abs(y[0]))
+        high = [-a for a in low]
+    # up three times, then down six times
+    saturating = [low] * 3 + [high] * 6
+    unit = ErrorUnit(error_config)
+
+    rows = 16 + spacing * (len(targets) + len(saturating) + 2)
+    data = np.zeros((rows, 8), dtype=np.int64)
+    accumulators = np.zeros((4, lanes.NTAPS), dtype=np.int64)
+    planned = []
+    sample = 16
+    for index, wanted in enumerate(targets + saturating):
+        wanted = np.array(wanted, dtype=np.int64)
+        t = index % lanes.NTAPS
+        sample += (-(sample + lanes.PRODUCT_EDGE)) % 4
+        _, errors, _ = unit.broadcast(wanted)
+        if index < len(targets):
+            upward = accumulators[:, t].sum() <= 0
+            impulse = -512 if (errors.sum() < 0) == upward else 511
+        else:
+            t = 0
+            impulse = -512
+        regressor = 4 * impulse if impulse > 0 else -2048
+        taps = lanes.applied_taps(accumulators)
+        drive = wanted - round_shift(regressor * taps[:, t], 10)
+        coarse = int(np.clip(np.round(drive.mean() / 8), -512, 511))
+        rest = drive - 8 * coarse
+        older = np.clip(np.round(rest / 4), -512, 511).astype(np.int64)
+        newer = rest - 4 * older
+        assert np.all(np.abs(newer) <= 511), (wanted, drive)
+        # the fir passes row r to x_f(r + 7); the MIMO line of sample m holds x_f(m), x_f(m - 1)
+        for o in range(4):
+            data[sample - 7, o] = newer[o]
+            data[sample - 8, o] = older[o]
+        data[sample - 7, 4] = coarse
+        data[sample - 8, 4] = coarse
+        data[sample - 7 - t, 7] = impulse
+        accumulators[:, t] = lanes.accumulate(accumulators[:, t], errors * regressor)
+        planned.append((sample, [int(e) for e in errors], t, impulse))
+        sample += spacing
+    valid = np.ones(rows, dtype=bool)
+
+    result = engine.TopModel(lane_configs, error_config,
+                             accumulators=preset << 12).run(valid, data)
+    by_sample = {n: errors for n, _, errors, _ in result.broadcasts}
+    for n, errors, t, impulse in planned:
+        assert list(by_sample[n]) == errors, (n, by_sample[n], errors)
+    final = taps_of(result.accumulators)
+    assert np.array_equal(final[7], lanes.applied_taps(accumulators))
+
+    script = caseio.TopScript()
+    configure_lanes(script, lane_configs)
+    configure_error(script, error_config)
+    write_words(script, PRESET_WINDOW, 0, storage.set_words(preset))
+    load_preset(script, 0)
+    script.wait(SETTLE_CYCLES)
+    script.play()
+    script.wait_end(DRAIN_CYCLES)
+    script.read(ERR_COUNT, result.err_count)
+    snapshot(script, 0)
+    read_words(script, SNAPSHOT_WINDOW, 0, storage.set_words(final))
+    script.end()
+
+    name = "decision-directed" if mode == MODE_DD else "constant-modulus"
+    clamped_low = sum(e == -2048 for _, errors, _, _ in planned for e in errors)
+    clamped_high = sum(e == 2047 for _, errors, _, _ in planned for e in errors)
+    description = [f"case {case}: {name} errors (ERR_CTRL mode {mode}, ERR_LEVEL {level:#x}, "
+                   f"ERR_RADIUS {radius:#x}) set at {len(planned)} sampled outputs, {spacing} "
+                   "rows apart; lanes 0-3 and 4 drive the outputs, lane 7 (mu_shift 0) takes "
+                   "one update per sampled output from a single -512 or +511 at regressor "
+                   "position t",
+                   "errors per sample (XI, XQ, YI, YQ), position t, probe sample: "
+                   + "; ".join(f"{errors} t{t} {impulse:+d}" for _, errors, t, impulse
+                               in planned),
+                   f"errors at the clamps: {clamped_low} at -2048, {clamped_high} at +2047; "
+                   f"ERR_COUNT {result.err_count}",
+                   f"lane 7 taps at the end (o, t): {final[7].tolist()}; the last nine "
+                   "updates saturate the tap 0 accumulators at both limits"]
+    save_top(directory, case, script, valid, data, result.eq, description)
+
+
+def tap_rails_case(directory, case, spacing=64, updates=4):
+    """Every lane's tap accumulators driven into both saturation limits.
+
+    All lanes adapt with mu_shift 0 from zero taps and play the same single samples. With
+    ERR_LEVEL at 0xffff the decision is +-A for every output, so the error is +2047 for
+    y >= 0 and -2048 below. An impulse of +511 (x_f 2044) at regressor position 0 starts at
+    y = 0 and pushes the tap 0 accumulators up until they saturate, and one of -512 (x_f
+    -2048) at position 1 pushes the tap 1 accumulators down in the same way."""
+    level = 0xFFFF
+    error_config = ErrorConfig(mode=MODE_DD, adapt_en=1, level=level, radius=0, switch=0)
+    lane_configs = [lanes.LaneConfig(mu_shift=0) for _ in range(8)]
+    preset = np.zeros((8, 4, lanes.NTAPS), dtype=np.int64)
+
+    plan = [(0, 511)] * updates + [(1, -512)] * updates
+    rows = 16 + spacing * (len(plan) + 2)
+    data = np.zeros((rows, 8), dtype=np.int64)
+    sample = 16
+    impulses = []
+    for t, impulse in plan:
+        sample += (-(sample + lanes.PRODUCT_EDGE)) % 4
+        data[sample - 7 - t, :] = impulse
+        impulses.append(sample)
+        sample += spacing
+    valid = np.ones(rows, dtype=bool)
+
+    result = engine.TopModel(lane_configs, error_config,
+                             accumulators=preset << 12).run(valid, data)
+    final = taps_of(result.accumulators)
+    assert np.all(result.accumulators[:, :, 0] == (1 << 23) - 1)
+    assert np.all(result.accumulators[:, :, 1] == -(1 << 23))
+
+    script = caseio.TopScript()
+    configure_lanes(script, lane_configs)
+    configure_error(script, error_config)
+    write_words(script, PRESET_WINDOW, 0, storage.set_words(preset))
+    load_preset(script, 0)
+    script.wait(SETTLE_CYCLES)
+    script.play()
+    script.wait_end(DRAIN_CYCLES)
+    script.read(ERR_COUNT, result.err_count)
+    snapshot(script, 0)
+    read_words(script, SNAPSHOT_WINDOW, 0, storage.set_words(final))
+    script.end()
+
+    errors = {n: list(e) for n, _, e, _ in result.broadcasts}
+    description = [f"case {case}: all lanes adapt (mu_shift 0) from zero taps, ERR_CTRL mode 1, "
+                   f"ERR_LEVEL {level:#x}; {updates} impulses of +511 at regressor position 0, "
+                   f"then {updates} of -512 at position 1, in every lane at once",
+                   "errors at the impulses: " + "; ".join(
+                       f"{[int(e) for e in errors[n]]}" for n in impulses),
+                   f"taps at the end (lane 0, (o, t)): {final[0].tolist()}; the tap 0 "
+                   "accumulators end at +2^23 - 1 and the tap 1 accumulators at -2^23 in "
+                   f"every lane; ERR_COUNT {result.err_count}"]
+    save_top(directory, case, script, valid, data, result.eq, description)
+
+
 def presets_case(directory, case, seed=5):
     rng = np.random.default_rng(seed)
     sets = rng.integers(-2048, 2048, size=(storage.PRESET_SETS, 8, 4, lanes.NTAPS))
@@ -605,6 +898,11 @@ CASES = {
     "record_overflow": lambda d, c: record_case(d, c, seed=14, rows=2400, decimation=0,
                                                 release_a=False),
     "presets": presets_case,
+    "error_rails": lambda d, c: error_rails_case(d, c, mode=MODE_DD),
+    "error_rails_cma": lambda d, c: error_rails_case(d, c, mode=MODE_CMA),
+    "tap_rails": tap_rails_case,
+    "psum_rails_low": lambda d, c: psum_rails_case(d, c, railed=(0, 1, 2, 3)),
+    "psum_rails_high": lambda d, c: psum_rails_case(d, c, railed=(4, 5, 6, 7)),
     "lane_basic": lane_basic,
     "lane_fullscale": lane_fullscale,
     "lane_impulse": lane_impulse,

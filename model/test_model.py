@@ -247,6 +247,28 @@ def test_case_files_decode():
         assert got == expected and result.err_count > 0
 
 
+def test_rail_cases_against_registers():
+    # saturated taps, errors at their clamps and the probe's single updates, register by register
+    import tempfile
+    from . import gen_cases
+    for case in ("tap_rails", "error_rails"):
+        with tempfile.TemporaryDirectory() as directory:
+            gen_cases.CASES[case](directory, case)
+            configs, error_config, taps = decode_top_case(directory)
+            rows = read_hex(f"{directory}/playback.hex")
+            valid = np.array([(row >> 80) == 0xFF for row in rows])
+            data = np.array([[lanes.to_signed(row >> (10 * l), 10) for l in range(8)]
+                             for row in rows])
+            if case == "error_rails":
+                valid, data = valid[:1200], data[:1200]
+            result = engine.TopModel(configs, error_config, taps << 12).run(valid, data)
+            eq, final = cycle.TopRegisters(configs, error_config, taps << 12).run(valid, data)
+            assert np.array_equal(result.eq, eq)
+            assert np.array_equal(result.accumulators, final)
+            if case == "tap_rails":
+                assert np.all(np.abs(lanes.applied_taps(final)) >= 2047)
+
+
 def test_lane_case_files_decode():
     import tempfile
     from . import gen_cases
