@@ -109,3 +109,26 @@ ci:
 	scripts/ci_checks.sh
 
 -include flow/meq_lane/rules.mk
+
+# scan shift through every chain, and the four-state reset simulation
+LANE_FINAL_V = $(LANE_RESULTS)/6_final.v
+TOP_FINAL_V = build/flow/meq_top/results/asap7/meq_top/base/6_final.v
+
+.PHONY: scan-flush-lane scan-flush-lane-place scan-flush-top reset-sim
+
+scan-flush-lane: $(LANE_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/scan_flush.py meq_lane $(LANE_FINAL_V) --out build/scanflush/meq_lane
+
+# the placed lane's netlist, with its stitched chains (CI)
+$(LANE_RESULTS)/3_place.v: $(LANE_RESULTS)/3_place.odb
+	echo 'read_db $<; write_verilog $@' | openroad -no_init -exit
+
+scan-flush-lane-place: $(LANE_RESULTS)/3_place.v
+	$(PYTHON_EXE) scripts/scan_flush.py meq_lane $< --out build/scanflush/meq_lane_place
+
+scan-flush-top: $(TOP_FINAL_V) $(LANE_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/scan_flush.py meq_top $(TOP_FINAL_V) --lane $(LANE_FINAL_V) --out build/scanflush/meq_top
+
+reset-sim:
+	scripts/reset_sim.sh meq_lane
+	scripts/reset_sim.sh meq_top

@@ -664,7 +664,9 @@ AXI4-Lite behaviour
 ===================
 
 The slave implements AXI4-Lite with a 16-bit address and 32-bit data, without
-the protection signals. A mapped access completes with OKAY (``0b00``). An
+the protection signals. ``axi_rdata`` is defined only while ``axi_rvalid`` is
+1, as in AXI4-Lite, and is undefined after a reset until the first read. A
+mapped access completes with OKAY (``0b00``). An
 access to an unmapped address completes with SLVERR (``0b10``) and changes
 nothing. Every read that completes with SLVERR returns 0. A write to a
 read-only register completes with OKAY and changes nothing. Register and lane

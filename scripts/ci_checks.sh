@@ -46,6 +46,12 @@ check lane_place make lane-place
 check lane_floorplan make lane-check-floorplan
 check lane_early signoff_run signoff/meq_lane.toml --early build/flow/meq_lane/results/asap7/meq_lane/base/3_place.odb --out build/ci/signoff_lane_early
 
+# four-state reset simulation of both levels, and the scan shift through the
+# placed lane's chains
+check reset_lane scripts/reset_sim.sh meq_lane
+check reset_top scripts/reset_sim.sh meq_top
+check scan_flush_lane make scan-flush-lane-place
+
 # the top's constraints on its synthesized netlist, with the placed lane's views
 check lane_abstract make lane-place-abstract
 check top_synth make top-synth
