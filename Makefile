@@ -132,3 +132,28 @@ scan-flush-top: $(TOP_FINAL_V) $(LANE_RESULTS)/6_final.gds
 reset-sim:
 	scripts/reset_sim.sh meq_lane
 	scripts/reset_sim.sh meq_top
+
+# flat timing of both levels' final netlists and parasitics, one corner and
+# mode a session, and the hand-off table of insertion delay and crossing skew
+.PHONY: flat-lane flat-top lane-measure lane-place-measure top-measure
+
+flat-lane: $(LANE_RESULTS)/6_final.gds
+	scripts/flat_timing.sh build/flat/lane meq_lane; status=$$?; \
+	  $(PYTHON_EXE) scripts/clock_table.py build/flat/lane --design meq_lane --out build/flat/lane/clock_table.rst \
+	  || exit $$?; exit $$status
+
+flat-top: $(TOP_FINAL_V) $(LANE_RESULTS)/6_final.gds
+	scripts/flat_timing.sh build/flat/top meq_top; status=$$?; \
+	  $(PYTHON_EXE) scripts/clock_table.py build/flat/top --out build/flat/top/clock_table.rst || exit $$?; exit $$status
+
+# utilization, Vt shares and, at the top, channel widths
+lane-measure: $(LANE_RESULTS)/6_final.gds
+	MEASURE_ODB=$(LANE_RESULTS)/6_final.odb MEASURE_OUT=build/measure/lane openroad -no_init -no_splash -exit scripts/measure.tcl
+
+lane-place-measure: $(LANE_RESULTS)/3_place.odb
+	MEASURE_ODB=$(LANE_RESULTS)/3_place.odb MEASURE_OUT=build/measure/lane_place openroad -no_init -no_splash -exit \
+	  scripts/measure.tcl
+
+top-measure: $(TOP_FINAL_V)
+	MEASURE_ODB=build/flow/meq_top/results/asap7/meq_top/base/6_final.odb MEASURE_OUT=build/measure/top \
+	  openroad -no_init -no_splash -exit scripts/measure.tcl

@@ -51,6 +51,7 @@ check lane_early signoff_run signoff/meq_lane.toml --early build/flow/meq_lane/r
 check reset_lane scripts/reset_sim.sh meq_lane
 check reset_top scripts/reset_sim.sh meq_top
 check scan_flush_lane make scan-flush-lane-place
+check lane_measure make lane-place-measure
 
 # the top's constraints on its synthesized netlist, with the placed lane's views
 check lane_abstract make lane-place-abstract
