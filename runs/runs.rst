@@ -13,6 +13,7 @@ lane_place_3  lane     2      3_place     +67.8     0       +40.3     n/a    n/a
 top_place_1   top      2      3_place     +13.6     0       +36.2     9,198  n/a       88,135
 lane_route_1  lane     2      6_final     +44.9     0       +11.4     0      0         5,384
 lane_route_2  lane     2      6_final     +35.1     0       +11.9     0      0         5,385
+lane_route_3  lane     2      6_final     +39.7     0       +11.7     0      0         5,341
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
