@@ -802,6 +802,19 @@ trunk mismatch and a lane's tree balance. SRAM clock pins hang on the
 ``clk_qtr`` register tree. Insertion and skew are measured by the project's
 own script on flat timing of both levels at the slow and the fast corner.
 
+In the top, each gate output of ``meq_clkgen`` drives two branches. The lane
+branch is a binary trunk of three buffer levels in the band above the lane
+row: a BUFx24 over the row's centre, a BUFx12 over the centre of each group of
+four lanes, and a BUFx12 over the centre of each pair, which drives the two
+lanes' pins, so every lane pin sees the same buffers and wire lengths. The
+register branch is a buffer at the gate whose net holds the top's own
+registers, and the tree builder builds only these three nets. Each SRAM's
+clock pin gets a buffer of its own beside it, fed from the input of the
+nearest leaf buffer of the ``clk_qtr`` register tree. Delay buffers then go
+in at the root of each of the six branches until the mean register arrival
+of each, a lane branch counted as its pin arrival plus the lane's own mean
+insertion delay, is nearest to 520 ps at the slow corner.
+
 The crossing register pairs are the following. In the top each pair sits side
 by side on branches balanced together.
 

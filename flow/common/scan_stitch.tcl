@@ -19,14 +19,28 @@ set clocks {}
 foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
 }
+# A register behind a clock gate that defines a generated clock sees the
+# master clock too; it goes with the generated clock, whose tree it is on.
+set generated_first {}
 foreach clock [lsort $clocks] {
-  set flops {}
+  if {[get_property [get_clocks $clock] is_generated]} {
+    set generated_first [linsert $generated_first 0 $clock]
+  } else {
+    lappend generated_first $clock
+  }
+}
+set assigned {}
+foreach clock $generated_first {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $assigned $inst]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend flops $inst
+      dict set assigned $inst $clock
     }
   }
+}
+foreach clock [lsort $clocks] {
+  set flops [dict keys [dict filter $assigned value $clock]]
   if {[llength $flops]} {
     dict set flops_by_clock $clock $flops
   }
@@ -110,10 +124,20 @@ dict for {clock flops} $flops_by_clock {
   if {$sync_first ne ""} {
     foreach inst $ordered {
       if {![string match $sync_first [$inst getName]]} continue
+      # the second stage's D, through the inverters and buffers that
+      # synthesis puts after a QN-only flip-flop
       set next ""
-      foreach pin [[[$inst findITerm QN] getNet] getITerms] {
-        if {[$pin getInst] ne $inst && [[$pin getMTerm] getName] eq "D"} {
-          set next [$pin getInst]
+      set nets [list [[$inst findITerm QN] getNet]]
+      while {$next eq "" && [llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [$net getITerms] {
+          set load [$pin getInst]
+          if {$load eq $inst || [$pin isOutputSignal]} continue
+          if {[[$pin getMTerm] getName] eq "D"} {
+            set next $load
+          } elseif {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+            lappend nets [[$load findITerm Y] getNet]
+          }
         }
       }
       if {$next eq "" || [lsearch -exact $ordered $next] < 0} {
