@@ -3,3 +3,8 @@
 source constraints/meq_top.func.sdc
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
+
+# Scan enable is held at 0 by the functional mode and timed on scan_clk's
+# 10 ns period by the shift mode. Left free here only so that the chains'
+# hold paths are repaired, it has no 1 ns setup requirement on clk_core.
+set_false_path -setup -from [get_ports scan_en]

@@ -1,4 +1,4 @@
-include = "signoff/meq_top.limits.toml"
+include = ["signoff/meq_top.limits.toml", "signoff/meq_top.power.toml"]
 # the divided clocks are gated from clk_core with a fixed phase, so every
 # crossing among the three is a synchronous, timed path
 related_clocks = [["clk_core", "clk_half", "clk_qtr"]]

@@ -39,6 +39,14 @@ proc straps {net_name} {
   return $found
 }
 
+# the sign-off configuration's power section, one feed point a line
+set out [open $::env(BUMPS_TOML) w]
+puts $out "# Static IR feed points of the top, written by flow/meq_top/bumps.tcl"
+puts $out "# ('make top-bumps') from the M9 straps of [file tail $::env(BUMPS_ODB)]."
+puts $out "\[power\]"
+puts $out "# each SRAM's own power"
+puts $out "macro_mw.fakeram_256x64 = 3.0"
+
 foreach {net shift} [list VDD 0 VSS $offset] {
   set points {}
   set bumps 0
@@ -65,5 +73,9 @@ foreach {net shift} [list VDD 0 VSS $offset] {
     }
   }
   puts "# $net: $bumps bumps, [llength $points] feed points"
-  puts "sources.$net = \[[join $points {, }]\]"
+  puts $out "# $net: $bumps bumps, [llength $points] feed points"
+  puts $out "sources.$net = \["
+  puts $out "  [join $points ",\n  "]"
+  puts $out "\]"
 }
+close $out

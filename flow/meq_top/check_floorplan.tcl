@@ -2,10 +2,9 @@
 # and orientation, SRAM orientation, channel widths, playback pin alignment.
 # A channel is the free strip between a macro edge and the facing macro edge
 # or core edge, measured across its width, wherever it is at least as long as
-# it is wide and at least a row high (a narrower one holds no cell). The free
-# middle of the SRAM row, between the preset and snapshot pair and the record
-# pairs, is the plan's open area for the error unit and tap manager; it is
-# reported, not counted as a channel.
+# it is wide and at least a row high (a narrower one holds no cell). A gap of
+# the SRAM row at least an SRAM pair wide is an open area where the top's
+# logic stands; it is reported, not counted as a channel.
 
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
@@ -190,16 +189,17 @@ dict for {name inst} $srams {
 report srams $ok "[dict size $srams] SRAMs in [llength [lsort -unique $pairs]] face-to-face pairs\
   (orientation N or MY, pins facing across at most $channel_limit um)$text"
 
-# the free middle of the SRAM row: its widest gap between SRAMs, down to the lanes
+# open areas of the SRAM row: gaps between SRAMs at least a pair wide, down
+# to the lanes, where the top's logic is placed
 set row [lsort -real -index 0 [lmap inst [dict values $srams] {box_um [$inst getBBox]}]]
-set open_area {}
-set widest 0
+set sram_box [lindex $row 0]
+set pair_width [expr {2 * ([lindex $sram_box 2] - [lindex $sram_box 0])}]
+set lane_top [expr {max([lindex [box_um [[dict get $lanes 0] getBBox]] 3], $core_y0)}]
+set open_areas {}
 for {set i 1} {$i < [llength $row]} {incr i} {
   set gap [expr {[lindex $row $i 0] - [lindex $row [expr {$i - 1}] 2]}]
-  if {$gap > $widest} {
-    set widest $gap
-    set lane_top [expr {max([lindex [box_um [[dict get $lanes 0] getBBox]] 3], $core_y0)}]
-    set open_area [list [lindex $row [expr {$i - 1}] 2] $lane_top [lindex $row $i 0] $core_y1]
+  if {$gap >= $pair_width} {
+    lappend open_areas [list [lindex $row [expr {$i - 1}] 2] $lane_top [lindex $row $i 0] $core_y1]
   }
 }
 
@@ -219,8 +219,14 @@ foreach inst $macros {
         north {set gap [list $start [lindex [box_um [$inst getBBox]] 3] $end [expr {[lindex [box_um [$inst getBBox]] 3] + $depth}]]}
       }
       lassign $gap gx0 gy0 gx1 gy1
-      if {$open_area ne "" && $gx0 >= [lindex $open_area 0] - 1e-6 && $gx1 <= [lindex $open_area 2] + 1e-6 &&
-          $gy0 >= [lindex $open_area 1] - 1e-6 && $gy1 <= [lindex $open_area 3] + 1e-6} {
+      set in_open_area 0
+      foreach open_area $open_areas {
+        if {$gx0 >= [lindex $open_area 0] - 1e-6 && $gx1 <= [lindex $open_area 2] + 1e-6 &&
+            $gy0 >= [lindex $open_area 1] - 1e-6 && $gy1 <= [lindex $open_area 3] + 1e-6} {
+          set in_open_area 1
+        }
+      }
+      if {$in_open_area} {
         incr open_pieces
         continue
       }
@@ -244,11 +250,12 @@ report channels [expr {$widest <= $channel_limit + 1e-6}] \
 foreach text [lsort -dictionary [dict values $channels]] {
   puts "     channel $text"
 }
-if {$open_area ne ""} {
+foreach open_area $open_areas {
   lassign $open_area ox0 oy0 ox1 oy1
-  puts [format "INFO open_area          SRAM row middle (%.1f, %.1f)-(%.1f, %.1f), %.1f x %.1f um, %d edge pieces" \
-    $ox0 $oy0 $ox1 $oy1 [expr {$ox1 - $ox0}] [expr {$oy1 - $oy0}] $open_pieces]
+  puts [format "INFO open_area          SRAM row (%.1f, %.1f)-(%.1f, %.1f), %.1f x %.1f um" \
+    $ox0 $oy0 $ox1 $oy1 [expr {$ox1 - $ox0}] [expr {$oy1 - $oy0}]]
 }
+puts "INFO open_area          $open_pieces macro edge pieces in open areas"
 
 # playback pins straight under their lane's own pins
 set misaligned {}

@@ -2,6 +2,7 @@
 #
 # The clock generator's three gates (u_clkgen, branches u_cg_core, u_cg_half
 # and u_cg_qtr) drive the whole top. Each gate's output is split here into:
+#   - a buffer beside the gate that drives both branches below;
 #   - a trunk to the eight lanes' clock pins: a binary tree of BUFx12 along
 #     the band above the lane row, with its root over the row's centre, so
 #     that every lane pin sits behind three buffers and equal wire lengths;
@@ -103,11 +104,15 @@ dict for {clock gate} $gates {
     dict set pin_x $lane [um_of [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
 
+  # The kit's gate is an ICGx1: a buffer beside it takes the trunk's and the
+  # register tree's loads, which would slow its edge to 130 ps.
+  set branch_net [place_clock_buffer $trunk_cell ${clock}_gate $gate_x $gate_y $gate_net]
+
   # trunk: root over the row's centre, then the centres of four lanes, then
   # of two; each level a little higher in the band for each clock
   set y [expr {$lane_top + 1.5 + 2.0 * $index}]
   set mean [expr {([dict get $pin_x 3] + [dict get $pin_x 4]) / 2}]
-  set root_net [place_clock_buffer $root_cell ${clock}_trunk $mean $y $gate_net]
+  set root_net [place_clock_buffer $root_cell ${clock}_trunk $mean $y $branch_net]
   foreach group {0 1} {
     set x [expr {([dict get $pin_x [expr {4 * $group + 1}]] + [dict get $pin_x [expr {4 * $group + 2}]]) / 2}]
     set group_net [place_clock_buffer $trunk_cell ${clock}_trunk_$group $x $y $root_net]
@@ -124,7 +129,7 @@ dict for {clock gate} $gates {
   }
 
   # the top's own registers behind a buffer at the gate
-  set regs_net [place_clock_buffer $trunk_cell ${clock}_regs $gate_x $gate_y $gate_net]
+  set regs_net [place_clock_buffer $trunk_cell ${clock}_regs $gate_x $gate_y $branch_net]
   foreach iterm $others {
     $iterm disconnect
     $iterm connect $regs_net

@@ -91,3 +91,7 @@ export HOLD_SLACK_MARGIN = 15
 # keeps a 20% slew margin, as in the lane
 export PRE_GLOBAL_ROUTE_TCL = flow/common/port_buffers.tcl
 export SLEW_MARGIN = 20
+
+# A global route that ends with overflow goes on to detailed routing, which
+# reports what is left as violations, rather than stopping the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion

@@ -118,15 +118,33 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # 2. balance the lanes' and the top's registers of each clock
+# Registers behind the divided clocks' gates see clk_core too; they count
+# only with their generated clock.
 proc ::top_register_pins {clock} {
+  set others {}
+  if {![get_property [get_clocks $clock] is_generated]} {
+    foreach other [all_clocks] {
+      if {[get_property $other is_generated]} {
+        foreach pin [all_registers -clock $other -clock_pins -edge_triggered] {
+          dict set others [get_full_name $pin] 1
+        }
+      }
+    }
+  }
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[dict exists $others $name]} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] getType] eq "CORE"} {
-      lappend pins [get_full_name $pin]
+      lappend pins $name
     }
   }
   return $pins
+}
+
+proc ::arrival_text {arrival} {
+  return [join [lmap {corner value} $arrival {format "%s %.1f ps" $corner $value}] ", "]
 }
 
 # {corner mean} over a list of pins
@@ -143,16 +161,45 @@ proc ::mean_latency {pins} {
   return [dict map {corner times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
 
-# branch: {net probe offset}: delay buffers go after the net's driver; the
-# probe pin's arrival plus offset is the branch's register arrival
+# With both corners in one session, a generated clock's source latency up to
+# its gate mixes the corners, while the network below the gate is timed
+# right. Each branch is therefore measured from its own gate's output, and
+# the three gates, alike in cell and load, share clk_core's source latency.
+set gate_pins {}
+foreach clock $clocks {
+  # clock_gate_output comes with the constraints
+  set branch [string range $clock 4 end]
+  dict set gate_pins $clock [get_full_name [clock_gate_output u_cg_$branch]]
+}
+set source [mean_latency [list [dict get $gate_pins clk_core]]]
+utl::info FLW 825 "clock balance: source latency at the clk_core gate [arrival_text $source]"
+
+# a delay buffer right ahead of a branch's first buffer, so that it drives
+# that buffer's input alone
+proc ::add_delay_buffer {inst_name cell name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [insert_buffer -load_pins [get_pins $inst_name/A] -buffer_cell $cell \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]
+  set buffer_inst [sta::sta_to_db_inst $buffer]
+  [[$buffer_inst findITerm Y] getNet] setSigType CLOCK
+  return [$buffer_inst getName]
+}
+
+# branch: {first_buffer probe offset}: delay buffers go ahead of the branch's
+# first buffer; the probe pin's arrival plus offset is the branch's register
+# arrival
 set branches {}
 foreach clock $clocks {
+  set gate_time [mean_latency [list [dict get $gate_pins $clock]]]
   set lane_pins [lmap lane {0 1 2 3 4 5 6 7} {string cat u_lane$lane/$clock}]
   set lane_mean [mean_latency $lane_pins]
   set probe [lindex $lane_pins 0]
   set probe_time [mean_latency [list $probe]]
   set offset [dict map {corner time} $lane_mean {
-    expr {$time - [dict get $probe_time $corner] + [dict get $lane_insertion $clock $corner]}
+    expr {$time - [dict get $probe_time $corner] + [dict get $lane_insertion $clock $corner] \
+      - [dict get $gate_time $corner] + [dict get $source $corner]}
   }]
   dict set branches "$clock lanes" [list ${clock}_trunk $probe $offset]
 
@@ -163,20 +210,19 @@ foreach clock $clocks {
   set top_mean [mean_latency $pins]
   set probe [lindex $pins 0]
   set probe_time [mean_latency [list $probe]]
-  set offset [dict map {corner time} $top_mean {expr {$time - [dict get $probe_time $corner]}}]
+  set offset [dict map {corner time} $top_mean {
+    expr {$time - [dict get $probe_time $corner] - [dict get $gate_time $corner] + [dict get $source $corner]}
+  }]
   dict set branches "$clock top" [list ${clock}_regs $probe $offset]
 }
 
 # {corner ps} of a branch's register arrival
 proc ::branch_arrival {branch} {
-  lassign $branch net probe offset
+  lassign $branch first probe offset
   set time [mean_latency [list $probe]]
   return [dict map {corner value} $time {expr {$value + [dict get $offset $corner]}}]
 }
 
-proc ::arrival_text {arrival} {
-  return [join [lmap {corner value} $arrival {format "%s %.1f ps" $corner $value}] ", "]
-}
 
 set target $target_ps
 dict for {label branch} $branches {
@@ -187,11 +233,11 @@ dict for {label branch} $branches {
 utl::info FLW 819 [format "clock balance: register arrival target %.1f ps at the slow corner" $target]
 
 dict for {label branch} $branches {
-  set net [lindex $branch 0]
+  set first [lindex $branch 0]
   set arrival [branch_arrival $branch]
   set count 0
   while {$count < 40} {
-    set name [add_clock_buffer $net $pad_cell [string map {" " _} $label]_delay_$count]
+    set name [add_delay_buffer $first $pad_cell [string map {" " _} $label]_delay_$count]
     estimate_parasitics -placement
     set padded [branch_arrival $branch]
     if {abs([dict get $padded slow] - $target) >= abs([dict get $arrival slow] - $target)} {

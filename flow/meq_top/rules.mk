@@ -46,9 +46,10 @@ top-place-timing:
 top-check-floorplan:
 	FLOORPLAN_ODB=$(TOP_ODB) openroad -no_init -exit flow/meq_top/check_floorplan.tcl
 
-# power feed points under the modeled bumps, for the sign-off configuration
+# power feed points under the modeled bumps, written into the sign-off
+# configuration's power section (signoff/meq_top.power.toml)
 top-bumps:
-	BUMPS_ODB=$(TOP_ODB) openroad -no_init -exit flow/meq_top/bumps.tcl
+	BUMPS_ODB=$(TOP_ODB) BUMPS_TOML=signoff/meq_top.power.toml openroad -no_init -exit flow/meq_top/bumps.tcl
 
 # global routing overflow by layer on the placed database
 top-congestion:
