@@ -81,8 +81,9 @@ been made yet.
      - serious
      - The band is at most 12 um. Logic that does not fit it goes into the
        free middle of the SRAM row.
-     - Floorplan check of the placed top, ``runs/floorplan_top.rst``
-       (later run)
+     - Floorplan check of the placed top (``make top-check-floorplan``):
+       ``runs/top_place_2/check_floorplan.txt``, band 11.988 um, widest
+       channel 11.988 um
    * - R8
      - Port budgets counted from the clock pin ignored the lane's insertion
        delay and left about 115 ps for a tree that needs 150 ps or more.
@@ -90,8 +91,8 @@ been made yet.
      - serious
      - Every budget at both levels counts from the mean clock arrival at
        the registers.
-     - ``runs/signoff_lane.rst`` and ``runs/signoff_top.rst`` (later runs,
-       port budgets and slack)
+     - Port budgets and slack at sign-off: ``runs/signoff_lane_2`` (lane,
+       passes); ``runs/signoff_top_1`` (top)
    * - R9
      - At ``NTAPS`` 4 twelve snapshots need 288 SRAM words, more than 256.
      - minor

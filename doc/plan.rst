@@ -743,18 +743,17 @@ The top is about 490 x 174 um. From south to north it holds the following.
   pair's boundary, quads over the boundaries of lanes 1 and 2 and of lanes 5
   and 6, the octet at the centre), the clock generator at the centre, and the
   per-lane reset, configuration and tap registers over each lane.
-* The SRAM row along the north edge. The ten SRAMs stand in five
-  face-to-face pairs, each pair's pins facing a channel of at most 12 um. The
-  preset and snapshot pair stands at the west edge beside ``meq_axil``, and
-  the four record pairs follow at an even step, the last flush with the east
-  edge. The four open areas between the pairs, each about 96 um wide and
-  reaching down to the band, hold the logic that does not fit the band: the
-  recorder's write-data multiplexers beside their pairs, the error unit and
-  the tap manager. Over an SRAM only M6 runs east and west, so with the four
-  record pairs side by side, every write-data bit of the far pairs crossed
-  the near ones on M6 and global routing overflowed there (1,158 at placement,
-  ``runs/top_place_2``). Spread out, each pair is reached from the open area
-  beside it.
+* The SRAM row along the north edge. The eight record SRAMs stand in four
+  face-to-face pairs in the east half, each pair's pins facing a channel of
+  at most 12 um that holds their data registers. The preset and snapshot pair
+  stands at the west beside ``meq_axil``. The middle of the row, which has no
+  macro on two sides, holds the logic that does not fit the band, the error
+  unit and the tap manager. Over an SRAM only M6 runs east and west, so the
+  write data and addresses of the far record pairs cross the near ones on M6,
+  and global routing of the placed top overflows there (1,158,
+  ``runs/top_place_2``). Five pairs spread evenly along the row overflowed
+  more (6,294, ``runs/top_place_3``), because the middle pair then stood in
+  the path of the traffic around the error unit and the partial-sum tree.
 
 The ``eq_data`` and packing registers sit at the east edge and the AXI4-Lite
 pins at the west edge. Every channel between macros is at most 12 um wide;

@@ -14,6 +14,8 @@ top_place_1   top      2      3_place     +13.6     0       +36.2     9,198  n/a
 lane_route_1  lane     2      6_final     +44.9     0       +11.4     0      0         5,384
 lane_route_2  lane     2      6_final     +35.1     0       +11.9     0      0         5,385
 lane_route_3  lane     2      6_final     +39.7     0       +11.7     0      0         5,341
+top_place_2   top      2      3_place     -290.7    -79041  +40.4     1,158  n/a       88,002
+top_place_3   top      2      3_place     -192.3    n/a     +40.6     6,294  n/a       n/a
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
 
 Routed figures use extracted parasitics and propagated clocks; hold is the

@@ -219,10 +219,12 @@ foreach inst $macros {
         north {set gap [list $start [lindex [box_um [$inst getBBox]] 3] $end [expr {[lindex [box_um [$inst getBBox]] 3] + $depth}]]}
       }
       lassign $gap gx0 gy0 gx1 gy1
+      # pieces are sampled at 0.25 um steps along the edge, so their ends
+      # may pass an SRAM's edge by one step
       set in_open_area 0
       foreach open_area $open_areas {
-        if {$gx0 >= [lindex $open_area 0] - 1e-6 && $gx1 <= [lindex $open_area 2] + 1e-6 &&
-            $gy0 >= [lindex $open_area 1] - 1e-6 && $gy1 <= [lindex $open_area 3] + 1e-6} {
+        if {$gx0 >= [lindex $open_area 0] - 0.25 && $gx1 <= [lindex $open_area 2] + 0.25 &&
+            $gy0 >= [lindex $open_area 1] - 0.25 && $gy1 <= [lindex $open_area 3] + 0.25} {
           set in_open_area 1
         }
       }

@@ -76,22 +76,15 @@ proc place_pair {west east x y} {
   place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
 }
 
-# Five pairs spread evenly along the row, with open areas between them for
-# the logic that feeds them. Over an SRAM only M6 runs east and west, so a
-# row of record pairs side by side left every write-data bit for the far
-# pairs to cross the near ones on M6, and global routing overflowed there.
-# Preset and snapshot go at the west edge, beside the AXI logic, and the
-# record pairs after them, bank A west of bank B for each output.
+# preset and snapshot at the west edge, beside the AXI logic
+place_pair [dict get $srams preset] [dict get $srams snap] 0 $sram_y
+
+# record pairs at the east edge, bank A west of bank B for each output,
+# pairs back to back
 set pair_w [expr {2 * [um [$sram_master getWidth]] + $meq_outline::sram_channel}]
-set pair_step [expr {($die_w - $pair_w) / 4}]
-set pair_names {{preset snap} {rec_a0 rec_b0} {rec_a1 rec_b1} {rec_a2 rec_b2} {rec_a3 rec_b3}}
-for {set index 0} {$index < 5} {incr index} {
-  lassign [lindex $pair_names $index] west east
-  set x [meq_outline::snap [expr {$index * $pair_step}] $meq_outline::lane_grid]
-  if {$index == 4} {
-    set x [expr {$die_w - $pair_w}]
-  }
-  place_pair [dict get $srams $west] [dict get $srams $east] $x $sram_y
+for {set output 0} {$output < 4} {incr output} {
+  set x [expr {$die_w - (4 - $output) * $pair_w}]
+  place_pair [dict get $srams rec_a$output] [dict get $srams rec_b$output] $x $sram_y
 }
 
 foreach inst [concat [dict values $lanes] [dict values $srams]] {
