@@ -908,10 +908,12 @@ twice the planned cells before placement adds buffers and the clock tree. At
 ``NTAPS`` 2 it is still 58% above the plan, so the lane outline follows from
 the synthesized area (see Floorplan). At placement the lane has 40,809 cells
 (run ``runs/lane_place_3``) and once routed 41,699 (``runs/lane_route_1``).
-The top's own cells number 31,829 at placement (``runs/top_place_1``), of
-which the error unit has 15,655, against 15,000 planned and a ceiling of
-30,000 in the specification's limits. The error unit's four squarers and four
-16 x 16 products are its function, so the excess stands as an open item.
+The top's own cells numbered 31,829 at the first placement
+(``runs/top_place_1``), of which the error unit had 15,655, against 15,000
+planned and a ceiling of 30,000 in the specification's limits. With its
+multipliers shared in time (see Error unit) the error unit has 12,161 cells
+at synthesis in place of 16,097, and the top 26,193 in place of 30,027;
+28,678 at placement (``runs/top_place_2``).
 
 SLVT cells may make up at most 35% of the cells of each level, counted by the
 project's own script.

@@ -16,8 +16,11 @@ lane_route_2  lane     2      6_final     +35.1     0       +11.9     0      0  
 lane_route_3  lane     2      6_final     +39.7     0       +11.7     0      0         5,341
 top_place_2   top      2      3_place     -290.7    -79041  +40.4     1,158  n/a       88,002
 top_place_3   top      2      3_place     -192.3    n/a     +40.6     6,294  n/a       n/a
+top_place_4   top      2      3_place     n/a       n/a     n/a       7,960  n/a       n/a
+top_cts_1     top      2      4_cts       -227.4    -9,763  -487.9    n/a    n/a       n/a
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
-worse of SS and FF. The top's overflow is from a global route of its placed
+worse of SS and FF. The clock-tree run's figures are the repair's own, with
+estimated parasitics, and the step was stopped before it wrote its database. The top's overflow is from a global route of its placed
 database; its area includes the lanes and SRAMs.

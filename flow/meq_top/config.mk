@@ -87,9 +87,15 @@ export TOP_SDC = constraints/meq_top.flow.sdc
 # Hold is repaired 15 ps past zero at both corners, as in the lane.
 export HOLD_SLACK_MARGIN = 15
 
+# Setup repair works on the worst 5% of the failing endpoints. The top's
+# worst paths are two long clk_qtr paths of the RTL (runs/top_place_2); with
+# all 930 failing endpoints, repair after the tree ran 2,200 iterations in
+# 20 minutes without moving the worst slack from -227.9 ps.
+export TNS_END_PERCENT = 5
+
 # global route: every switching port gets a buffer of its own, and repair
 # keeps a 20% slew margin, as in the lane
-export PRE_GLOBAL_ROUTE_TCL = flow/common/port_buffers.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/meq_top/global_route.tcl
 export SLEW_MARGIN = 20
 
 # A global route that ends with overflow goes on to detailed routing, which

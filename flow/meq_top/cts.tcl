@@ -232,23 +232,53 @@ dict for {label branch} $branches {
 }
 utl::info FLW 819 [format "clock balance: register arrival target %.1f ps at the slow corner" $target]
 
+# The first delay buffer of a branch measures the step; the rest that bring
+# the branch nearest the target go in together, and single buffers then
+# settle the count.
 dict for {label branch} $branches {
   set first [lindex $branch 0]
+  set prefix [string map {" " _} $label]_delay
+  set names {}
   set arrival [branch_arrival $branch]
-  set count 0
-  while {$count < 40} {
-    set name [add_delay_buffer $first $pad_cell [string map {" " _} $label]_delay_$count]
+  if {[dict get $arrival slow] < $target} {
+    lappend names [add_delay_buffer $first $pad_cell ${prefix}_[llength $names]]
     estimate_parasitics -placement
     set padded [branch_arrival $branch]
-    if {abs([dict get $padded slow] - $target) >= abs([dict get $arrival slow] - $target)} {
+    set step [expr {[dict get $padded slow] - [dict get $arrival slow]}]
+    set more [expr {$step > 0 ? int(round(($target - [dict get $padded slow]) / $step)) : 0}]
+    for {set index 0} {$index < $more && [llength $names] < 40} {incr index} {
+      lappend names [add_delay_buffer $first $pad_cell ${prefix}_[llength $names]]
+    }
+    estimate_parasitics -placement
+    set arrival [branch_arrival $branch]
+    # one more while it brings the branch nearer, else one fewer while that does
+    while {[llength $names] < 40} {
+      set name [add_delay_buffer $first $pad_cell ${prefix}_[llength $names]]
+      estimate_parasitics -placement
+      set padded [branch_arrival $branch]
+      if {abs([dict get $padded slow] - $target) >= abs([dict get $arrival slow] - $target)} {
+        remove_clock_buffer $name
+        estimate_parasitics -placement
+        break
+      }
+      lappend names $name
+      set arrival $padded
+    }
+    while {[llength $names]} {
+      set name [lindex $names end]
       remove_clock_buffer $name
       estimate_parasitics -placement
-      break
+      set padded [branch_arrival $branch]
+      if {abs([dict get $padded slow] - $target) >= abs([dict get $arrival slow] - $target)} {
+        lset names end [add_delay_buffer $first $pad_cell $name]
+        estimate_parasitics -placement
+        break
+      }
+      set names [lrange $names 0 end-1]
+      set arrival $padded
     }
-    set arrival $padded
-    incr count
   }
-  utl::info FLW 820 "clock balance $label: $count x $pad_cell, [arrival_text $arrival]"
+  utl::info FLW 820 "clock balance $label: [llength $names] x $pad_cell, [arrival_text $arrival]"
 }
 
 detailed_placement
@@ -271,9 +301,11 @@ foreach clock $clocks {
   utl::info FLW 822 "clock $clock lane registers: [arrival_text [branch_arrival [dict get $branches "$clock lanes"]]]"
 }
 
-# port budgets from the balanced tree, then repair
+# port budgets from the balanced tree, then repair; the two long clk_qtr paths
+# of the RTL (runs/top_place_2) cannot be repaired, so setup repair stops
+# after a bounded number of iterations
 read_sdc $::env(TOP_SDC)
-repair_timing_helper
+repair_timing_helper -max_iterations 300
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

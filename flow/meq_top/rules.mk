@@ -78,7 +78,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_INSERTION) flow/
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/common/port_buffers.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/common/port_buffers.tcl flow/meq_top/global_route.tcl
 	$(TOP_ROUTE) do-grt
 
 top-route: $(TOP_RESULTS)/5_route.odb

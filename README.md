@@ -10,39 +10,44 @@ outputs in two ping-pong banks of SRAM, and holds tap presets, tap snapshots and
 AXI4-Lite register file. The design targets ASAP7 at 1.0 GHz, with eight hardened copies of
 the lane partition `meq_lane` placed in a row in the top `meq_top`.
 
-<img src="runs/lane_route_1/lane_route.png" alt="The routed lane partition, cells coloured by unit" width="160">
+<img src="runs/lane_route_3/lane_route.png" alt="The routed lane partition, cells coloured by unit" width="160">
 
-The picture shows the routed `meq_lane` (run `runs/lane_route_1`), cells coloured by unit:
-capture (orange) and NCO (purple) at the south edge, the crossover FIR (pink), the MIMO
-products (blue) and the adaptation (red) towards the north edge, where the partial sums
-leave. The top with its eight lanes and ten SRAMs is in `runs/top_place_1/top_place.png`.
+The picture shows the routed `meq_lane` (run `runs/lane_route_3`), cells coloured by unit:
+capture and NCO at the south edge, the crossover FIR, the MIMO products and the adaptation
+towards the north edge, where the partial sums leave. The placed top with its eight lanes
+and ten SRAMs is in `runs/top_place_2/top_place.png`.
 
-**Status: not signed off.** The RTL, the specification, the benches and the constraints
-are at full size. The lane is routed to GDS with setup and hold met at both corners in the
-flow's own timing, and its first whole sign-off run (`runs/signoff_lane_1`) found only the
-misses listed below (a second run, recorded in `runs/signoff.csv`, failed only the
-scan-enable slew, which a second routing mends in the flow's timing); the top is placed. The top's clock tree and routing, and a passing
-sign-off run at either level, are open (see Open items).
+**Status: the lane is signed off; the top is not.** The lane partition passes a whole
+`signoff` run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_2`). The top is placed on the
+routed lane's views; its clock-tree step ran but was not finished, and it is not routed,
+so no whole sign-off run of the top exists yet (see Open items). The RTL is not frozen:
+the top's placement shows two long `clk_qtr` paths that need RTL changes.
 
 ## Targets and results
 
-Each figure names its run; the runs were made from the RTL of commit `595d86d` (lane) and
-`0cf4e83` (top). Figures of the flow's own timing are not sign-off figures.
+Lane figures come from the RTL of commit `0cf4e83` (the lane's RTL has not changed since)
+and the flow of `69749aa`; top figures from the RTL of `69749aa` and the flow of
+`7ab8158` to `8354ebc`, as each run record says. Figures of the flow's own timing are not
+sign-off figures.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Lane timing | 1.0 GHz at SS (0.63 V, 100 C), hold at SS and FF | routed, extracted: setup +44.9 ps (SS), hold +27.7 ps (SS), +11.4 ps (FF), no failing endpoint | `runs/lane_route_1` |
-| Top timing | as the lane | placed on the routed lane's views, ideal clocks: worst setup +13.6 ps, hold +36.2 ps | `runs/top_place_1` |
+| Lane sign-off | `SIGNOFF PASS` in both modes | PASS, 26 checks | `runs/signoff_lane_2` |
+| Lane timing | 1.0 GHz at SS (0.63 V, 100 C), hold at SS and FF | sign-off: setup +39.7 ps, hold +11.7 ps | `runs/signoff_lane_2` |
+| Top timing | as the lane | not met at placement (ideal clocks): `clk_half` to `clk_qtr` -290.7 ps, `clk_core` to `clk_qtr` -169.6 ps | `runs/top_place_2` |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | top bench `+test=workload` (sign-off bench check) |
-| Adaptation loop | at most 10 `clk_qtr` cycles (40 `clk_core`) | 29 `clk_core` cycles by design; 30 measured at the ports from a playback impulse | `doc/plan.rst`, Adaptation loop; top bench `+test=workload` |
-| Lane cells | about 27,000 placed | 41,699 at NTAPS 2 (53,900 synthesized at NTAPS 3, so 2 is nearest) | `runs/lane_route_1`, `runs/lane_place_1` |
-| Top cells | about 15,000 placed | 31,772, of which the error unit 15,662 | `runs/top_place_1` |
-| Lane floorplan | 58%, twice as tall as wide, M1-M6 | 57.4% at placement, 59% routed; 69.39 x 138.78 um; signals on M2-M6 | `runs/lane_place_3`, `runs/lane_route_1` |
-| Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 199.3 um | `runs/top_place_1` |
-| SLVT share | at most 35% of cells | lane 28.6%, top 21.3% | `runs/lane_route_1`, `runs/top_place_1` |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided | lane alone: mean 228 ps `clk_core`, 238 ps `clk_half`, 235 ps `clk_qtr` (SS); the top's tree is open | `runs/lane_route_1` |
-| Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: spread 20.6 ps in `clk_core`, crossing pairs within 17.9 ps (SS); flat figures open | `runs/lane_route_1` |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.28% (sign-off, fed over its M6 pins); top open | `runs/signoff_lane_1` |
+| Adaptation loop | at most 10 `clk_qtr` cycles (40 `clk_core`) | 29 `clk_core` cycles by design; 30 measured at the ports | `doc/plan.rst`, Adaptation loop; top bench `+test=workload` |
+| Lane cells | about 27,000 placed | 41,701 at NTAPS 2 (53,900 synthesized at NTAPS 3, so 2 is nearest) | `runs/lane_route_3`, `runs/lane_place_1` |
+| Top cells | about 15,000 placed, at most 30,000 | 26,193 synthesized, 28,678 placed; the clock-tree step's hold repair added 3,727 buffers | `runs/top_place_2`, `runs/top_cts_1` |
+| Lane floorplan | 58%, twice as tall as wide, M1-M6 | 58.6% routed (58.2% without taps); 69.39 x 138.78 um; signals on M2-M6 | `scripts/measure.tcl` on `runs/lane_route_3` |
+| Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 199.3 um | `runs/top_place_2` |
+| SLVT share | at most 35% of cells | lane 28.6%, top 24.2% at placement | `runs/lane_route_3`, `runs/top_place_2` |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top branches balanced at 564 to 579 ps mean (SS, estimated parasitics), `clk_core` top registers up to 664 ps | `runs/lane_route_3`, `runs/top_cts_1` |
+| Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); flat figures open | `runs/lane_route_3` |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes sign-off's IR check; top open | `runs/signoff_lane_2` |
+| Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; top: chains of 865, 865, 273, 737 stitched, not flushed | `scripts/scan_flush.py`, `runs/top_place_2` |
+| Reset | no control output unknown after reset | four-state simulation passes at both levels (RTL) | `scripts/reset_sim.sh` |
+| Verification | 90% lines and branches, mutants 26/30 and 14/20 | lane passes; top 99.6% lines, 99.7% branches, mutants 26/30 and 18/20 | sign-off coverage and mutants checks |
 
 ## Repository
 
@@ -68,9 +73,12 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks at both levels, the lane through placement with its floorplan check, and the early constraint checks of both levels |
-| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-place-timing`, `lane-abstract` | the lane flow by stage |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-check-floorplan` | the top flow by stage |
+| `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks at both levels, the four-state reset simulations, the lane through placement with its floorplan check, scan flush and measurements, and the early constraint checks of both levels |
+| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-place-timing`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-route-report`, `lane-abstract` | the lane flow by stage, its timing report (which also writes the insertion delays the top balances against) and its views for the top |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-place-timing`, `top-check-floorplan`, `top-congestion`, `top-bumps`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow by stage and its checks |
+| `make scan-flush-lane`, `scan-flush-top`, `reset-sim` | scan shift through every chain of the final netlists, four-state reset simulation |
+| `make flat-lane`, `flat-top`, `lane-measure`, `top-measure` | flat timing and the hand-off clock table, utilization, SLVT share and channels |
+| `signoff run signoff/meq_lane.toml`, `signoff run signoff/meq_top.toml` | the whole sign-off of each level |
 | `python3 -m model.gen_cases` | regenerates the bench cases |
 | `python3 -m model.converge` | the convergence study of `runs/model_convergence.txt` |
 
@@ -78,27 +86,42 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Open items
 
-`signoff/pending` lists every sign-off item that is not met, with its reason. In short:
+`signoff/pending` lists every sign-off item of the top that is not met, with its reason.
+In short:
 
-- The lane was routed a second time (`runs/lane_route_2`) to mend the scan-enable slew
-  (366 ps against 320 ps in `runs/signoff_lane_1`) and the unbuffered scan ports: its
-  timing and electrical checks pass (setup +35.1 ps, hold +11.9 ps), but no whole sign-off
-  run has been made on it, and `runs/signoff.csv` still holds the first routing's figures.
-- The top has no clock tree, routing or GDS yet, so no level has had a whole sign-off run
-  that can pass, and the hand-off table of insertion delay and crossing skew from flat
-  timing of both levels does not exist yet.
-- The top's tightest register path at placement runs from `u_combine/hold_pending` into the
-  preset SRAM's enable, 550 um in one `clk_core` cycle (+15.6 ps, -10 ps on an earlier
-  placement).
-- The top's global routing overflows over the record SRAM row (9,198 at placement): the
-  512 read-data bits of the eight record SRAMs cross the row into one multiplexer.
-- The top bench catches 25 of 30 drawn mutants (bar 85%) and covers 81.6% of lines; the
-  misses are in lane logic that the top cases do not exercise (the NCO phase sweep,
-  partial-sum saturation, the DD error's clamp). The lane bench passes both bars.
-- The top's scan flip-flop swap stops on the lane macro, so the top's own flops are not
-  scan flops yet; the lanes' are, in four chains each.
-- Cell counts exceed the plan's estimates at both levels (lane 41,699 against 27,000, top
-  31,829 against 15,000), with NTAPS at its smallest legal value; the top exceeds the
-  specification's ceiling of 30,000 cells.
-- The four-state reset simulation, the scan shift simulation through every chain, flat
-  timing across the hierarchy and the static IR drop are not written yet.
+- The top is not routed, so it has no GDS, no whole sign-off run in either mode, no flat
+  timing of both levels and no hand-off clock table (`make flat-top` is written and was
+  run only on the lane alone). Its clock-tree step (`runs/top_cts_1`) balanced the six
+  branches within 16 ps of each other at 568 ps (SS), above the plan's 520 ps, with
+  `clk_core` top registers up to 664 ps against the 600 ps limit; its hold repair added
+  3,727 buffers and left a scan path that crosses from the clock generator's enable flop
+  (clocked ahead of the gate) into the gated tree without a lockup latch.
+- Two top paths need RTL changes (`runs/top_place_2`): the bridge's window select reaches
+  the SRAM write data through the ten-stage read chain within one `clk_half` to `clk_qtr`
+  step (-290.7 ps at placement), and `u_combine/hold_pending` reaches the SRAM enables
+  through the recorder's free flag within one `clk_core` cycle (-169.6 ps). The first
+  needs the select held in a `clk_qtr` register from the start of the access; the second
+  needs the free flag a cycle earlier. Until they are made, the RTL is not frozen.
+- Global routing of the top's placement overflows by 1,158, over the record SRAM pairs,
+  where only M6 runs east and west. Spreading the pairs along the row (6,294,
+  `runs/top_place_3`) or splitting them between the two ends (7,960, `runs/top_place_4`)
+  was worse.
+- The top's cell count, 28,678 at placement, leaves 1,322 cells below the ceiling of
+  30,000 for the clock tree and repair; the hold repair of `runs/top_cts_1` alone would
+  exceed it. The error unit shares its multipliers on `clk_core` (12,161 cells in place of
+  16,097); the lane (41,701 against the planned 27,000) and the top (against 15,000)
+  stay above the plan's estimates with NTAPS at its smallest legal value.
+- The top's scan flush (`make scan-flush-top`) and the top's static IR drop need the
+  top's final netlist and database.
+- Weaknesses of the project's own checks: the reset simulation recognises control
+  registers by name (`u_tapmgr.lane_q`, `tap_q` and `addr_tap_q` are unknown after reset
+  and are loaded before use); the scan flush tests connectivity and order, not timing;
+  the flat timing script reports no `scan_clk` arrival for the 96 registers behind the
+  lane's hand-off clock gate in shift mode, because OpenSTA passes no edge through a
+  gate whose test enable is held at 1.
+- Top mutants that survive sign-off's draw: of the 30 over all modules, two in the lanes'
+  partial-sum clamp that no input reaches at NTAPS 2, the hand-off clock gate's enable
+  stuck at 1, which only reloads equal values, and a FIR valid bit's reset, which the
+  stage before clears one edge into any reset of the specified length; of the 20 in
+  control logic, that reset again and the snapshot copy's reset value, which the tap
+  manager overwrites before it reads the copy.
