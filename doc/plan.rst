@@ -416,7 +416,11 @@ Each wrapper ORs its memory's word into the chain while its window is the
 selected one, from the east end of the row to the west end, where the bridge
 sits, so one bus passes the row instead of the 640 read-data bits of ten
 memories into one multiplexer. The window select is one-hot, so the chain
-gives the addressed word, and zero when no window is addressed.
+gives the addressed word, and zero when no window is addressed. The bridge
+holds the select in a ``clk_qtr`` register from the start edge of the access,
+so the chain and the write-back word are timed over a ``clk_qtr`` period
+from that register, not over the ``clk_half`` to ``clk_qtr`` step from the
+request address.
 
 ================================= ============================================
 Instances                         Use

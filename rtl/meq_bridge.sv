@@ -24,6 +24,7 @@ module meq_bridge (
   logic                        active_q;
   logic                        ack_q;
   logic [31:0]                 rdata_q;
+  logic [9:0]                  rsel_q;
   logic [31:0]                 half_word;
   logic [31:0]                 merged;
 
@@ -50,10 +51,18 @@ module meq_bridge (
     end
   end
 
-  // the addressed window's word arrives on the read chain along the SRAM row;
-  // the strobed bytes are merged into its addressed half
-  assign host_rsel = select;
+  // The addressed window's word arrives on the read chain along the SRAM row.
+  // The chain's select is held from the start edge, so that the chain is
+  // timed from a clk_qtr register and not from the request address.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      rsel_q <= select;
+    end
+  end
 
+  assign host_rsel = rsel_q;
+
+  // the strobed bytes merged into the addressed half
   assign half_word = upper ? sram_word[63:32] : sram_word[31:0];
 
   always_comb begin
