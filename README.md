@@ -21,7 +21,8 @@ and ten SRAMs is in `runs/top_place_2/top_place.png`.
 `signoff` run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_2`). The top is placed on the
 routed lane's views; its clock-tree step ran but was not finished, and it is not routed,
 so no whole sign-off run of the top exists yet (see Open items). The RTL is not frozen:
-the top's placement shows two long `clk_qtr` paths that need RTL changes.
+the top's placement shows two long `clk_qtr` paths that need RTL changes, one of which
+is made.
 
 ## Targets and results
 
@@ -96,12 +97,14 @@ In short:
   `clk_core` top registers up to 664 ps against the 600 ps limit; its hold repair added
   3,727 buffers and left a scan path that crosses from the clock generator's enable flop
   (clocked ahead of the gate) into the gated tree without a lockup latch.
-- Two top paths need RTL changes (`runs/top_place_2`): the bridge's window select reaches
+- Two top paths need RTL changes (`runs/top_place_2`): the bridge's window select reached
   the SRAM write data through the ten-stage read chain within one `clk_half` to `clk_qtr`
   step (-290.7 ps at placement), and `u_combine/hold_pending` reaches the SRAM enables
-  through the recorder's free flag within one `clk_core` cycle (-169.6 ps). The first
-  needs the select held in a `clk_qtr` register from the start of the access; the second
-  needs the free flag a cycle earlier. Until they are made, the RTL is not frozen.
+  through the recorder's free flag within one `clk_core` cycle (-169.6 ps). The first is
+  made in commit `fe1c2ec` (the select is held in a `clk_qtr` register from the
+  start of the access; benches, coverage and mutants rerun) but not yet laid out; the
+  second needs the free flag a cycle earlier, without blocking the host while a group
+  never completes, and is not made. Until it is, the RTL is not frozen.
 - Global routing of the top's placement overflows by 1,158, over the record SRAM pairs,
   where only M6 runs east and west. Spreading the pairs along the row (6,294,
   `runs/top_place_3`) or splitting them between the two ends (7,960, `runs/top_place_4`)
