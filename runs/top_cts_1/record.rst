@@ -7,9 +7,10 @@ record)::
 
    make top-cts
 
-The step did not finish: it was stopped in its last detailed placement, after
-the timing repair, so no ``4_cts.odb`` exists. What it showed is in
-``clock_balance.txt``.
+The first run was stopped in its last detailed placement, after the timing
+repair. A second run with the same inputs finished in 1,051 s with the same
+figures and wrote ``4_cts.odb`` (in the build folder, not committed). What both
+showed is in ``clock_balance.txt``.
 
 Clock structure. The trunk hook split each clock generator gate into a trunk
 to the eight lane pins and a register net (1,729, 273 and 737 top sinks), the
@@ -46,10 +47,35 @@ and inserted 3,727 buffers, ending at -487.9 ps on
 ``u_clkgen/phase_q[0]/SI``. That worst one is a scan path from
 ``u_core_en``, clocked 500 ps earlier ahead of the gate, into the first
 flip-flop after the gate: the chain crosses from one clock tree to another
-without a lockup latch. The other failing endpoints were not listed before the
-step was stopped.
+without a lockup latch.
 
-What follows: ``u_core_en`` leaves the chains or gets a lockup latch, the
-scan-mode pin gets the same setup exception as ``scan_en`` in the flow's
-constraints, the hold failures are listed by endpoint before any further
-repair, and the two RTL paths are mended, before the next clock-tree run.
+The repaired database was then timed again in a session of its own with only
+the fast corner loaded (the flow's constraints, estimated parasitics, a scratch
+script that groups the failing hold endpoints by clock pair and unit). 958
+endpoints still fail hold there, against the 2,265 that the repair's
+two-corner session found before its buffers, so the two sessions do not see
+the same hold times. The largest groups:
+
+=====  ========  =============================================================
+count  worst ps  launch and capture
+=====  ========  =============================================================
+117    -134.4    ``clk_core``, ``u_combine`` scan paths (SI)
+128    -105.1    ``clk_core``, ``u_combine`` data paths
+44     -129.7    ``clk_qtr``, ``u_tapmgr`` scan paths
+68     -117.7    ``clk_qtr``, lanes and tap manager into the snapshot SRAM
+51     -117.6    ``clk_core``, ``u_error`` scan paths
+91     -63.5     ``clk_core``, lanes 4 to 6 into ``u_combine``
+86     -70.5     ``clk_core`` to ``clk_qtr``, ``u_combine`` into ``u_record``
+=====  ========  =============================================================
+
+In the same session the ``clk_core`` clock pins of ``u_combine`` arrive between
+334 and 478 ps, so the tree builder's ``clk_core`` register tree has about
+145 ps of skew at the fast corner, which the hold misses inside one clock
+follow.
+
+What follows, before the next clock-tree run: ``u_core_en`` leaves the chains
+or gets a lockup latch; the scan-mode pin gets the same setup exception as
+``scan_en`` in the flow's constraints; the skew of the ``clk_core`` register
+tree is traced to its cause (the tree builder's clustering over a 600 um band,
+or the balance buffers); hold is judged and repaired with one corner a session;
+and the ``hold_pending`` path is mended in the RTL.

@@ -96,7 +96,9 @@ In short:
   branches within 16 ps of each other at 568 ps (SS), above the plan's 520 ps, with
   `clk_core` top registers up to 664 ps against the 600 ps limit; its hold repair added
   3,727 buffers and left a scan path that crosses from the clock generator's enable flop
-  (clocked ahead of the gate) into the gated tree without a lockup latch.
+  (clocked ahead of the gate) into the gated tree without a lockup latch. Timed with the
+  fast corner alone, 958 endpoints still miss hold, most inside one clock, since the tree
+  builder's `clk_core` register tree spreads by about 145 ps at the fast corner.
 - Two top paths need RTL changes (`runs/top_place_2`): the bridge's window select reached
   the SRAM write data through the ten-stage read chain within one `clk_half` to `clk_qtr`
   step (-290.7 ps at placement), and `u_combine/hold_pending` reaches the SRAM enables
