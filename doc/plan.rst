@@ -389,6 +389,15 @@ cycles (two ``clk_qtr`` cycles) and until the acknowledge is low. The quarter
 side abandons an access that it has not started when the request falls. A
 half reset leaves the addressed word either fully written or untouched.
 
+For a record SRAM the recorder reports two flags per bank: free at this edge
+(no write stage for the bank), and claimed at the next edge (recording with
+a group due to be written to that bank, should one be pending). The bank is
+free at both edges when it is free and not both claimed and pending. The
+pending flag comes from the ``clk_core`` packing logic and may change one
+``clk_core`` cycle ahead of the ``clk_qtr`` edge, so the bridge forms each
+SRAM's enable from that SRAM's own flags and brings the pending flag in last,
+three gates ahead of the SRAM's ``ce`` pin.
+
 Commands for the quarter domain (recorder start and release, tap manager
 commands and a new snapshot interval) are held in the register file until
 the next ``clk_half`` edge that is also a ``clk_qtr`` edge, so the quarter
@@ -861,7 +870,10 @@ stitches four chains in each lane and four in the top. Each chain stays within
 one clock tree, or has a lockup latch (a latch transparent while the clock is
 low) where it passes from one tree to another. The lane chains go to their own
 top ports, lane ``i`` on ``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]``, and
-the top chains on bits 35 to 32. The SRAMs are not on any chain. In scan shift
+the top chains on bits 35 to 32. The SRAMs are not on any chain, nor is the
+clock generator's enable register for the ``clk_core`` gate (``u_core_en``):
+it sits on the clock root ahead of the gates, a tree that no other register
+shares, and its output is 1 from the first edge in every mode. In scan shift
 ``scan_mode`` and ``scan_en`` are 1, the three trees carry ``scan_clk``, the
 clock gates are open and the reset synchronizers pass their pins. The chain
 lengths come from the first synthesis.

@@ -11,6 +11,8 @@ module meq_bridge (
   output logic                 ack,
   output logic [31:0]          rdata,
   input  logic [9:0]           free,
+  input  logic [9:0]           claim,
+  input  logic                 pending,
   input  logic [63:0]          sram_word,
   output logic [9:0]           host_rsel,
   output logic [9:0]           host_ce,
@@ -20,6 +22,8 @@ module meq_bridge (
 );
 
   logic [9:0]                  select;
+  logic [9:0]                  open_now;
+  logic                        ready;
   logic                        start;
   logic                        active_q;
   logic                        ack_q;
@@ -34,8 +38,17 @@ module meq_bridge (
     end
   end
 
-  // read at the start edge, write back at the next one
-  assign start = req & ~ack_q & ~active_q & |(select & free);
+  // read at the start edge, write back at the next one; an SRAM opens when its
+  // owner leaves it free at both edges
+  assign ready = req & ~ack_q & ~active_q;
+
+  always_comb begin
+    for (int k = 0; k < 10; k++) begin
+      open_now[k] = free[k] & ~(pending & claim[k]);
+    end
+  end
+
+  assign start = ready & |(select & open_now);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,7 +90,14 @@ module meq_bridge (
     end
   end
 
-  assign host_ce = select & {10{start | (active_q & write)}};
+  // Each select is formed from its own SRAM's flags, so that the pending flag,
+  // which arrives late from clk_core, passes three gates to the SRAM's enable.
+  always_comb begin
+    for (int k = 0; k < 10; k++) begin
+      host_ce[k] = select[k] & ((ready & open_now[k]) | (active_q & write));
+    end
+  end
+
   assign host_we = active_q;
   assign host_addr = addr;
   assign host_wdata = upper ? {merged, sram_word[31:0]} : {sram_word[63:32], merged};

@@ -15,6 +15,7 @@ module meq_record (
   input  logic [7:0]           host_addr,
   input  logic [63:0]          host_wdata,
   output logic [1:0]           free,
+  output logic [1:0]           claim,
   output logic [7:0]           sram_ce,
   output logic [7:0]           sram_we,
   output logic [7:0][7:0]      sram_addr,
@@ -124,9 +125,15 @@ module meq_record (
     end
   end
 
-  // banks left free at this edge and the next
-  assign free[0] = ~(write_valid_q & ~write_bank_q) & ~(write_group & ~bank_q);
-  assign free[1] = ~(write_valid_q & write_bank_q) & ~(write_group & bank_q);
+  // Banks that the write stage leaves free at this edge, and the bank that a
+  // group taken at this edge would write at the next. A bank is free at both
+  // edges when it is free and not claimed by a pending group. The pending flag
+  // comes from clk_core one cycle ahead of this edge, so it is kept out of
+  // these two terms and meets them only at the SRAM selects in the bridge.
+  assign free[0] = ~(write_valid_q & ~write_bank_q);
+  assign free[1] = ~(write_valid_q & write_bank_q);
+  assign claim[0] = enable & running_q & ~start_cmd & (decim_q == 16'd0) & ~bank_q;
+  assign claim[1] = enable & running_q & ~start_cmd & (decim_q == 16'd0) & bank_q;
 
   // SRAM ports. The selects come from the write stage alone, because the host's request
   // depends on pending and arrives late, and the host only opens an SRAM left free.

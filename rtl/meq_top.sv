@@ -86,6 +86,7 @@ module meq_top #(
   logic [1:0]          rec_full_event;
   logic                rec_overflow_event;
   logic [1:0]          rec_free;
+  logic [1:0]          rec_claim;
   logic                load_cmd;
   logic                snap_cmd;
   logic [3:0]          load_set;
@@ -108,6 +109,7 @@ module meq_top #(
   logic                br_ack;
   logic [31:0]         br_rdata;
   logic [9:0]          host_free;
+  logic [9:0]          host_claim;
   logic [9:0]          host_ce;
   logic                host_we;
   logic [7:0]          host_addr;
@@ -475,6 +477,7 @@ module meq_top #(
     .host_addr      (host_addr),
     .host_wdata     (host_wdata),
     .free           (rec_free),
+    .claim          (rec_claim),
     .sram_ce        (rec_ce),
     .sram_we        (rec_we),
     .sram_addr      (rec_addr),
@@ -601,6 +604,7 @@ module meq_top #(
 
   // SRAM window bridge, windows 0 preset, 1 snapshot, 2 to 5 bank A and 6 to 9 bank B
   assign host_free = {{4{rec_free[1]}}, {4{rec_free[0]}}, tap_free, tap_free};
+  assign host_claim = {{4{rec_claim[1]}}, {4{rec_claim[0]}}, 2'b00};
 
   meq_bridge u_bridge (
     .clk        (clk_qtr),
@@ -615,6 +619,8 @@ module meq_top #(
     .ack        (br_ack),
     .rdata      (br_rdata),
     .free       (host_free),
+    .claim      (host_claim),
+    .pending    (hold_pending),
     .sram_word  (host_chain[0]),
     .host_rsel  (host_rsel),
     .host_ce    (host_ce),

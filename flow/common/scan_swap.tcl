@@ -14,10 +14,27 @@ if {$enable_net eq "NULL"} {
   $enable_port connect $enable_net
 }
 
+# SCAN_EXCLUDE lists name patterns of flip-flops that stay off the chains:
+# clock-control registers on the clock root, ahead of the clock gates, whose
+# tree no chain shares
+set excluded_patterns [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
+
 set swapped 0
+set excluded 0
 foreach inst [$block getInsts] {
   set twin [scan_twin [$inst getMaster]]
   if {$twin eq ""} continue
+  set skip 0
+  foreach pattern $excluded_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    utl::info FLW 722 "scan: [$inst getName] stays off the chains"
+    incr excluded
+    continue
+  }
 
   # keep the name and the D, CLK and QN nets
   set name [$inst getName]
@@ -35,4 +52,7 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $enable_net
   incr swapped
 }
-utl::info FLW 721 "scan: $swapped flip-flops replaced by scan flip-flops"
+utl::info FLW 721 "scan: $swapped flip-flops replaced by scan flip-flops, $excluded left off the chains"
+if {[llength $excluded_patterns] != $excluded} {
+  utl::error FLW 723 "scan: SCAN_EXCLUDE names [llength $excluded_patterns] patterns, $excluded flip-flops matched"
+}

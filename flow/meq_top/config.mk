@@ -66,6 +66,11 @@ export PRE_RESIZE_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 32
 export SCAN_SYNC_FIRST = *meta_q*
+# The clock generator's enable register for the clk_core gate sits on the
+# clock root, ahead of the gates, which no other register shares: it stays a
+# plain flip-flop, off the chains. Its output is 1 from the first edge in
+# every mode, and the gate's test enable is scan_mode.
+export SCAN_EXCLUDE = *u_core_en
 
 # buffers added in placement join the supplies before the database is written
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl

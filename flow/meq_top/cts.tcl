@@ -301,12 +301,15 @@ foreach clock $clocks {
   utl::info FLW 822 "clock $clock lane registers: [arrival_text [branch_arrival [dict get $branches "$clock lanes"]]]"
 }
 
-# port budgets from the balanced tree, then repair; the two long clk_qtr paths
-# of the RTL (runs/top_place_2) cannot be repaired, so setup repair stops
-# after a bounded number of iterations
+# port budgets from the balanced tree, then setup repair with both corners,
+# bounded in iterations; hold is repaired next, a corner a session
+# (flow/common/hold_repair.tcl), since with both corners loaded the divided
+# clocks get the slow corner's latency up to their gates at the fast corner too
 read_sdc $::env(TOP_SDC)
-repair_timing_helper -max_iterations 300
+hold_clock_tree 1
+repair_timing_helper -setup -max_iterations 300
 detailed_placement
+hold_clock_tree 0
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,5 +1,6 @@
 # Top floorplan: eight lanes in a row along the south edge, a band for the
-# partial-sum tree above them, and the SRAM row along the north edge.
+# partial-sum tree above them, the SRAM row above the band, and a channel
+# between the SRAM row and the north edge.
 
 source flow/meq_top/outline.tcl
 

@@ -1,10 +1,12 @@
 # before global routing: a buffer at every switching port, as in the lane
 source flow/common/port_buffers.tcl
 
-# Repair after global routing stops after a bounded number of iterations, as
-# after the clock tree: the flow's own call would grind on the two long
-# clk_qtr paths of the RTL (runs/top_place_2) that no repair can mend.
+# Repair after global routing mends setup only, with both corners loaded, and
+# stops after a bounded number of iterations. Hold is left to the one-corner
+# sessions after the tree and after routing (flow/common/hold_repair.tcl,
+# flow/meq_top/eco.tcl): with both corners loaded, the divided clocks get the
+# slow corner's latency up to their gates at the fast corner too.
 rename ::repair_timing_helper ::repair_timing_helper_unbounded
 proc ::repair_timing_helper {args} {
-  ::repair_timing_helper_unbounded -max_iterations 300 {*}$args
+  ::repair_timing_helper_unbounded -setup -max_iterations 300 {*}$args
 }

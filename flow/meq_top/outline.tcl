@@ -13,6 +13,10 @@ namespace eval meq_outline {
   variable side_margin 10.8
   variable band_max 12.0
   variable sram_channel 10.8
+  # Over a lane only M7 is free, and over an SRAM only M5 to M7, so wires
+  # running east and west along the die have the band and this channel along
+  # the north edge, above the SRAM row, to themselves.
+  variable north_channel 10.8
 }
 
 proc meq_outline::snap {value grid} {
@@ -34,13 +38,14 @@ proc meq_outline::compute {lane_w lane_h sram_h} {
   set lane_top [expr {$lane_y + $lane_h}]
   set die_w [expr {ceil((2 * $side_margin + 7 * $lane_pitch + $lane_w) / $lane_grid - 1e-6) * $lane_grid}]
 
-  # tallest row-aligned die whose SRAM row, flush with the north edge and on
-  # the M4 grid, leaves a band of at most band_max above the lanes
-  set die_h [snap [expr {$lane_top + $band_max + $sram_h}] $row_h]
-  while {[snap [expr {$die_h - $sram_h}] $m4_pitch] - $lane_top > $band_max + 1e-6} {
+  # tallest row-aligned die whose SRAM row, north_channel below the north
+  # edge and on the M4 grid, leaves a band of at most band_max above the lanes
+  variable north_channel
+  set die_h [snap [expr {$lane_top + $band_max + $sram_h + $north_channel}] $row_h]
+  while {[snap [expr {$die_h - $north_channel - $sram_h}] $m4_pitch] - $lane_top > $band_max + 1e-6} {
     set die_h [expr {$die_h - $row_h}]
   }
-  set sram_y [snap [expr {$die_h - $sram_h}] $m4_pitch]
+  set sram_y [snap [expr {$die_h - $north_channel - $sram_h}] $m4_pitch]
 
   return [dict create lane_pitch $lane_pitch lane_x $side_margin lane_y $lane_y \
     lane_top [format %.3f $lane_top] die_w [format %.3f $die_w] die_h [format %.3f $die_h] \

@@ -72,9 +72,16 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/3_place.odb:
 	$(MAKE) top-place
 
+# the tree and setup repair with both corners, then hold repair with one
+# corner a session, fast first
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_INSERTION) flow/meq_top/clock_trunks.tcl \
-  flow/meq_top/cts.tcl flow/common/clock_tools.tcl flow/common/clock_latency.tcl
-	$(TOP_ROUTE) do-cts
+  flow/meq_top/cts.tcl flow/common/clock_tools.tcl flow/common/clock_latency.tcl flow/common/hold_repair.tcl
+	$(TOP_ROUTE) do-4_1_cts
+	$(TOP_ROUTE) run RUN_SCRIPT=flow/common/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=fast \
+	  HOLD_IN=4_1_cts.odb HOLD_OUT=4_2_hold_fast.odb HOLD_SDC=constraints/meq_top.flow.sdc
+	$(TOP_ROUTE) run RUN_SCRIPT=flow/common/hold_repair.tcl RUN_LOG_NAME_STEM=4_3_hold_slow CORNERS=slow \
+	  HOLD_IN=4_2_hold_fast.odb HOLD_OUT=4_3_hold_slow.odb HOLD_SDC=constraints/meq_top.flow.sdc
+	cp $(TOP_RESULTS)/4_3_hold_slow.odb $@
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
