@@ -2,8 +2,9 @@
 create_clock -name clk_core -period 1000 -waveform {0 500} [get_ports clk_core]
 
 # the clock generator's gates, found among the clock gate cells by their branch
+# (the layout may give them a stronger gate cell than synthesis)
 proc clock_gate_output {branch} {
-  foreach cell [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *] {
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
     if {[regexp "u_clkgen\[./\]$branch\[./\]" [get_full_name $cell]]} {
       return [get_pins -of_objects $cell -filter "direction == output"]
     }

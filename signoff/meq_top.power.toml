@@ -1,715 +1,715 @@
 # Static IR feed points of the top, written by flow/meq_top/bumps.tcl
-# ('make top-bumps') from the M9 straps of 3_place.odb.
+# ('make top-bumps') from the M9 straps of 2_floorplan.odb.
 [power]
 # each SRAM's own power
 macro_mw.fakeram_256x64 = 3.0
 # VDD: 48 bumps, 352 feed points
 sources.VDD = [
-  ["M9", 14.960, 6.130],
-  ["M9", 14.960, 10.130],
-  ["M9", 14.960, 14.130],
-  ["M9", 14.960, 18.130],
-  ["M9", 66.800, 6.130],
-  ["M9", 66.800, 10.130],
-  ["M9", 66.800, 14.130],
-  ["M9", 66.800, 18.130],
-  ["M9", 58.160, 6.130],
-  ["M9", 58.160, 10.130],
-  ["M9", 58.160, 14.130],
-  ["M9", 58.160, 18.130],
-  ["M9", 118.640, 6.130],
-  ["M9", 118.640, 10.130],
-  ["M9", 118.640, 14.130],
-  ["M9", 118.640, 18.130],
-  ["M9", 110.000, 6.130],
-  ["M9", 110.000, 10.130],
-  ["M9", 110.000, 14.130],
-  ["M9", 110.000, 18.130],
-  ["M9", 170.480, 6.130],
-  ["M9", 170.480, 10.130],
-  ["M9", 170.480, 14.130],
-  ["M9", 170.480, 18.130],
-  ["M9", 161.840, 6.130],
-  ["M9", 161.840, 10.130],
-  ["M9", 161.840, 14.130],
-  ["M9", 161.840, 18.130],
-  ["M9", 222.320, 6.130],
-  ["M9", 222.320, 10.130],
-  ["M9", 222.320, 14.130],
-  ["M9", 222.320, 18.130],
-  ["M9", 213.680, 6.130],
-  ["M9", 213.680, 10.130],
-  ["M9", 213.680, 14.130],
-  ["M9", 213.680, 18.130],
-  ["M9", 265.520, 6.130],
-  ["M9", 265.520, 10.130],
-  ["M9", 265.520, 14.130],
-  ["M9", 265.520, 18.130],
-  ["M9", 317.360, 6.130],
-  ["M9", 317.360, 10.130],
-  ["M9", 317.360, 14.130],
-  ["M9", 317.360, 18.130],
-  ["M9", 308.720, 6.130],
-  ["M9", 308.720, 10.130],
-  ["M9", 308.720, 14.130],
-  ["M9", 308.720, 18.130],
-  ["M9", 369.200, 6.130],
-  ["M9", 369.200, 10.130],
-  ["M9", 369.200, 14.130],
-  ["M9", 369.200, 18.130],
-  ["M9", 360.560, 6.130],
-  ["M9", 360.560, 10.130],
-  ["M9", 360.560, 14.130],
-  ["M9", 360.560, 18.130],
-  ["M9", 421.040, 6.130],
-  ["M9", 421.040, 10.130],
-  ["M9", 421.040, 14.130],
-  ["M9", 421.040, 18.130],
-  ["M9", 412.400, 6.130],
-  ["M9", 412.400, 10.130],
-  ["M9", 412.400, 14.130],
-  ["M9", 412.400, 18.130],
-  ["M9", 472.880, 6.130],
-  ["M9", 472.880, 10.130],
-  ["M9", 472.880, 14.130],
-  ["M9", 472.880, 18.130],
-  ["M9", 464.240, 6.130],
-  ["M9", 464.240, 10.130],
-  ["M9", 464.240, 14.130],
-  ["M9", 464.240, 18.130],
-  ["M9", 516.080, 6.130],
-  ["M9", 516.080, 10.130],
-  ["M9", 516.080, 14.130],
-  ["M9", 516.080, 18.130],
-  ["M9", 507.440, 6.130],
-  ["M9", 507.440, 10.130],
-  ["M9", 507.440, 14.130],
-  ["M9", 507.440, 18.130],
-  ["M9", 567.920, 6.130],
-  ["M9", 567.920, 10.130],
-  ["M9", 567.920, 14.130],
-  ["M9", 567.920, 18.130],
-  ["M9", 559.280, 6.130],
-  ["M9", 559.280, 10.130],
-  ["M9", 559.280, 14.130],
-  ["M9", 559.280, 18.130],
-  ["M9", 14.960, 56.130],
-  ["M9", 14.960, 60.130],
-  ["M9", 14.960, 64.130],
-  ["M9", 14.960, 68.130],
-  ["M9", 66.800, 56.130],
-  ["M9", 66.800, 60.130],
-  ["M9", 66.800, 64.130],
-  ["M9", 66.800, 68.130],
-  ["M9", 58.160, 56.130],
-  ["M9", 58.160, 60.130],
-  ["M9", 58.160, 64.130],
-  ["M9", 58.160, 68.130],
-  ["M9", 118.640, 56.130],
-  ["M9", 118.640, 60.130],
-  ["M9", 118.640, 64.130],
-  ["M9", 118.640, 68.130],
-  ["M9", 110.000, 56.130],
-  ["M9", 110.000, 60.130],
-  ["M9", 110.000, 64.130],
-  ["M9", 110.000, 68.130],
-  ["M9", 170.480, 56.130],
-  ["M9", 170.480, 60.130],
-  ["M9", 170.480, 64.130],
-  ["M9", 170.480, 68.130],
-  ["M9", 161.840, 56.130],
-  ["M9", 161.840, 60.130],
-  ["M9", 161.840, 64.130],
-  ["M9", 161.840, 68.130],
-  ["M9", 222.320, 56.130],
-  ["M9", 222.320, 60.130],
-  ["M9", 222.320, 64.130],
-  ["M9", 222.320, 68.130],
-  ["M9", 213.680, 56.130],
-  ["M9", 213.680, 60.130],
-  ["M9", 213.680, 64.130],
-  ["M9", 213.680, 68.130],
-  ["M9", 265.520, 56.130],
-  ["M9", 265.520, 60.130],
-  ["M9", 265.520, 64.130],
-  ["M9", 265.520, 68.130],
-  ["M9", 317.360, 56.130],
-  ["M9", 317.360, 60.130],
-  ["M9", 317.360, 64.130],
-  ["M9", 317.360, 68.130],
-  ["M9", 308.720, 56.130],
-  ["M9", 308.720, 60.130],
-  ["M9", 308.720, 64.130],
-  ["M9", 308.720, 68.130],
-  ["M9", 369.200, 56.130],
-  ["M9", 369.200, 60.130],
-  ["M9", 369.200, 64.130],
-  ["M9", 369.200, 68.130],
-  ["M9", 360.560, 56.130],
-  ["M9", 360.560, 60.130],
-  ["M9", 360.560, 64.130],
-  ["M9", 360.560, 68.130],
-  ["M9", 421.040, 56.130],
-  ["M9", 421.040, 60.130],
-  ["M9", 421.040, 64.130],
-  ["M9", 421.040, 68.130],
-  ["M9", 412.400, 56.130],
-  ["M9", 412.400, 60.130],
-  ["M9", 412.400, 64.130],
-  ["M9", 412.400, 68.130],
-  ["M9", 472.880, 56.130],
-  ["M9", 472.880, 60.130],
-  ["M9", 472.880, 64.130],
-  ["M9", 472.880, 68.130],
-  ["M9", 464.240, 56.130],
-  ["M9", 464.240, 60.130],
-  ["M9", 464.240, 64.130],
-  ["M9", 464.240, 68.130],
-  ["M9", 516.080, 56.130],
-  ["M9", 516.080, 60.130],
-  ["M9", 516.080, 64.130],
-  ["M9", 516.080, 68.130],
-  ["M9", 507.440, 56.130],
-  ["M9", 507.440, 60.130],
-  ["M9", 507.440, 64.130],
-  ["M9", 507.440, 68.130],
-  ["M9", 567.920, 56.130],
-  ["M9", 567.920, 60.130],
-  ["M9", 567.920, 64.130],
-  ["M9", 567.920, 68.130],
-  ["M9", 559.280, 56.130],
-  ["M9", 559.280, 60.130],
-  ["M9", 559.280, 64.130],
-  ["M9", 559.280, 68.130],
-  ["M9", 14.960, 106.130],
-  ["M9", 14.960, 110.130],
-  ["M9", 14.960, 114.130],
-  ["M9", 14.960, 118.130],
-  ["M9", 66.800, 106.130],
-  ["M9", 66.800, 110.130],
-  ["M9", 66.800, 114.130],
-  ["M9", 66.800, 118.130],
-  ["M9", 58.160, 106.130],
-  ["M9", 58.160, 110.130],
-  ["M9", 58.160, 114.130],
-  ["M9", 58.160, 118.130],
-  ["M9", 118.640, 106.130],
-  ["M9", 118.640, 110.130],
-  ["M9", 118.640, 114.130],
-  ["M9", 118.640, 118.130],
-  ["M9", 110.000, 106.130],
-  ["M9", 110.000, 110.130],
-  ["M9", 110.000, 114.130],
-  ["M9", 110.000, 118.130],
-  ["M9", 170.480, 106.130],
-  ["M9", 170.480, 110.130],
-  ["M9", 170.480, 114.130],
-  ["M9", 170.480, 118.130],
-  ["M9", 161.840, 106.130],
-  ["M9", 161.840, 110.130],
-  ["M9", 161.840, 114.130],
-  ["M9", 161.840, 118.130],
-  ["M9", 222.320, 106.130],
-  ["M9", 222.320, 110.130],
-  ["M9", 222.320, 114.130],
-  ["M9", 222.320, 118.130],
-  ["M9", 213.680, 106.130],
-  ["M9", 213.680, 110.130],
-  ["M9", 213.680, 114.130],
-  ["M9", 213.680, 118.130],
-  ["M9", 265.520, 106.130],
-  ["M9", 265.520, 110.130],
-  ["M9", 265.520, 114.130],
-  ["M9", 265.520, 118.130],
-  ["M9", 317.360, 106.130],
-  ["M9", 317.360, 110.130],
-  ["M9", 317.360, 114.130],
-  ["M9", 317.360, 118.130],
-  ["M9", 308.720, 106.130],
-  ["M9", 308.720, 110.130],
-  ["M9", 308.720, 114.130],
-  ["M9", 308.720, 118.130],
-  ["M9", 369.200, 106.130],
-  ["M9", 369.200, 110.130],
-  ["M9", 369.200, 114.130],
-  ["M9", 369.200, 118.130],
-  ["M9", 360.560, 106.130],
-  ["M9", 360.560, 110.130],
-  ["M9", 360.560, 114.130],
-  ["M9", 360.560, 118.130],
-  ["M9", 421.040, 106.130],
-  ["M9", 421.040, 110.130],
-  ["M9", 421.040, 114.130],
-  ["M9", 421.040, 118.130],
-  ["M9", 412.400, 106.130],
-  ["M9", 412.400, 110.130],
-  ["M9", 412.400, 114.130],
-  ["M9", 412.400, 118.130],
-  ["M9", 472.880, 106.130],
-  ["M9", 472.880, 110.130],
-  ["M9", 472.880, 114.130],
-  ["M9", 472.880, 118.130],
-  ["M9", 464.240, 106.130],
-  ["M9", 464.240, 110.130],
-  ["M9", 464.240, 114.130],
-  ["M9", 464.240, 118.130],
-  ["M9", 516.080, 106.130],
-  ["M9", 516.080, 110.130],
-  ["M9", 516.080, 114.130],
-  ["M9", 516.080, 118.130],
-  ["M9", 507.440, 106.130],
-  ["M9", 507.440, 110.130],
-  ["M9", 507.440, 114.130],
-  ["M9", 507.440, 118.130],
-  ["M9", 567.920, 106.130],
-  ["M9", 567.920, 110.130],
-  ["M9", 567.920, 114.130],
-  ["M9", 567.920, 118.130],
-  ["M9", 559.280, 106.130],
-  ["M9", 559.280, 110.130],
-  ["M9", 559.280, 114.130],
-  ["M9", 559.280, 118.130],
-  ["M9", 14.960, 156.130],
-  ["M9", 14.960, 160.130],
-  ["M9", 14.960, 164.130],
-  ["M9", 14.960, 168.130],
-  ["M9", 66.800, 156.130],
-  ["M9", 66.800, 160.130],
-  ["M9", 66.800, 164.130],
-  ["M9", 66.800, 168.130],
-  ["M9", 58.160, 156.130],
-  ["M9", 58.160, 160.130],
-  ["M9", 58.160, 164.130],
-  ["M9", 58.160, 168.130],
-  ["M9", 118.640, 156.130],
-  ["M9", 118.640, 160.130],
-  ["M9", 118.640, 164.130],
-  ["M9", 118.640, 168.130],
-  ["M9", 110.000, 156.130],
-  ["M9", 110.000, 160.130],
-  ["M9", 110.000, 164.130],
-  ["M9", 110.000, 168.130],
-  ["M9", 170.480, 156.130],
-  ["M9", 170.480, 160.130],
-  ["M9", 170.480, 164.130],
-  ["M9", 170.480, 168.130],
-  ["M9", 161.840, 156.130],
-  ["M9", 161.840, 160.130],
-  ["M9", 161.840, 164.130],
-  ["M9", 161.840, 168.130],
-  ["M9", 222.320, 156.130],
-  ["M9", 222.320, 160.130],
-  ["M9", 222.320, 164.130],
-  ["M9", 222.320, 168.130],
-  ["M9", 213.680, 156.130],
-  ["M9", 213.680, 160.130],
-  ["M9", 213.680, 164.130],
-  ["M9", 213.680, 168.130],
-  ["M9", 265.520, 156.130],
-  ["M9", 265.520, 160.130],
-  ["M9", 265.520, 164.130],
-  ["M9", 265.520, 168.130],
-  ["M9", 317.360, 156.130],
-  ["M9", 317.360, 160.130],
-  ["M9", 317.360, 164.130],
-  ["M9", 317.360, 168.130],
-  ["M9", 308.720, 156.130],
-  ["M9", 308.720, 160.130],
-  ["M9", 308.720, 164.130],
-  ["M9", 308.720, 168.130],
-  ["M9", 369.200, 156.130],
-  ["M9", 369.200, 160.130],
-  ["M9", 369.200, 164.130],
-  ["M9", 369.200, 168.130],
-  ["M9", 360.560, 156.130],
-  ["M9", 360.560, 160.130],
-  ["M9", 360.560, 164.130],
-  ["M9", 360.560, 168.130],
-  ["M9", 421.040, 156.130],
-  ["M9", 421.040, 160.130],
-  ["M9", 421.040, 164.130],
-  ["M9", 421.040, 168.130],
-  ["M9", 412.400, 156.130],
-  ["M9", 412.400, 160.130],
-  ["M9", 412.400, 164.130],
-  ["M9", 412.400, 168.130],
-  ["M9", 472.880, 156.130],
-  ["M9", 472.880, 160.130],
-  ["M9", 472.880, 164.130],
-  ["M9", 472.880, 168.130],
-  ["M9", 464.240, 156.130],
-  ["M9", 464.240, 160.130],
-  ["M9", 464.240, 164.130],
-  ["M9", 464.240, 168.130],
-  ["M9", 516.080, 156.130],
-  ["M9", 516.080, 160.130],
-  ["M9", 516.080, 164.130],
-  ["M9", 516.080, 168.130],
-  ["M9", 507.440, 156.130],
-  ["M9", 507.440, 160.130],
-  ["M9", 507.440, 164.130],
-  ["M9", 507.440, 168.130],
-  ["M9", 567.920, 156.130],
-  ["M9", 567.920, 160.130],
-  ["M9", 567.920, 164.130],
-  ["M9", 567.920, 168.130],
-  ["M9", 559.280, 156.130],
-  ["M9", 559.280, 160.130],
-  ["M9", 559.280, 164.130],
-  ["M9", 559.280, 168.130]
+  ["M9", 14.960, 11.530],
+  ["M9", 14.960, 15.530],
+  ["M9", 14.960, 19.530],
+  ["M9", 14.960, 23.530],
+  ["M9", 66.800, 11.530],
+  ["M9", 66.800, 15.530],
+  ["M9", 66.800, 19.530],
+  ["M9", 66.800, 23.530],
+  ["M9", 58.160, 11.530],
+  ["M9", 58.160, 15.530],
+  ["M9", 58.160, 19.530],
+  ["M9", 58.160, 23.530],
+  ["M9", 118.640, 11.530],
+  ["M9", 118.640, 15.530],
+  ["M9", 118.640, 19.530],
+  ["M9", 118.640, 23.530],
+  ["M9", 110.000, 11.530],
+  ["M9", 110.000, 15.530],
+  ["M9", 110.000, 19.530],
+  ["M9", 110.000, 23.530],
+  ["M9", 170.480, 11.530],
+  ["M9", 170.480, 15.530],
+  ["M9", 170.480, 19.530],
+  ["M9", 170.480, 23.530],
+  ["M9", 161.840, 11.530],
+  ["M9", 161.840, 15.530],
+  ["M9", 161.840, 19.530],
+  ["M9", 161.840, 23.530],
+  ["M9", 222.320, 11.530],
+  ["M9", 222.320, 15.530],
+  ["M9", 222.320, 19.530],
+  ["M9", 222.320, 23.530],
+  ["M9", 213.680, 11.530],
+  ["M9", 213.680, 15.530],
+  ["M9", 213.680, 19.530],
+  ["M9", 213.680, 23.530],
+  ["M9", 265.520, 11.530],
+  ["M9", 265.520, 15.530],
+  ["M9", 265.520, 19.530],
+  ["M9", 265.520, 23.530],
+  ["M9", 317.360, 11.530],
+  ["M9", 317.360, 15.530],
+  ["M9", 317.360, 19.530],
+  ["M9", 317.360, 23.530],
+  ["M9", 308.720, 11.530],
+  ["M9", 308.720, 15.530],
+  ["M9", 308.720, 19.530],
+  ["M9", 308.720, 23.530],
+  ["M9", 369.200, 11.530],
+  ["M9", 369.200, 15.530],
+  ["M9", 369.200, 19.530],
+  ["M9", 369.200, 23.530],
+  ["M9", 360.560, 11.530],
+  ["M9", 360.560, 15.530],
+  ["M9", 360.560, 19.530],
+  ["M9", 360.560, 23.530],
+  ["M9", 421.040, 11.530],
+  ["M9", 421.040, 15.530],
+  ["M9", 421.040, 19.530],
+  ["M9", 421.040, 23.530],
+  ["M9", 412.400, 11.530],
+  ["M9", 412.400, 15.530],
+  ["M9", 412.400, 19.530],
+  ["M9", 412.400, 23.530],
+  ["M9", 472.880, 11.530],
+  ["M9", 472.880, 15.530],
+  ["M9", 472.880, 19.530],
+  ["M9", 472.880, 23.530],
+  ["M9", 464.240, 11.530],
+  ["M9", 464.240, 15.530],
+  ["M9", 464.240, 19.530],
+  ["M9", 464.240, 23.530],
+  ["M9", 516.080, 11.530],
+  ["M9", 516.080, 15.530],
+  ["M9", 516.080, 19.530],
+  ["M9", 516.080, 23.530],
+  ["M9", 507.440, 11.530],
+  ["M9", 507.440, 15.530],
+  ["M9", 507.440, 19.530],
+  ["M9", 507.440, 23.530],
+  ["M9", 567.920, 11.530],
+  ["M9", 567.920, 15.530],
+  ["M9", 567.920, 19.530],
+  ["M9", 567.920, 23.530],
+  ["M9", 559.280, 11.530],
+  ["M9", 559.280, 15.530],
+  ["M9", 559.280, 19.530],
+  ["M9", 559.280, 23.530],
+  ["M9", 14.960, 61.530],
+  ["M9", 14.960, 65.530],
+  ["M9", 14.960, 69.530],
+  ["M9", 14.960, 73.530],
+  ["M9", 66.800, 61.530],
+  ["M9", 66.800, 65.530],
+  ["M9", 66.800, 69.530],
+  ["M9", 66.800, 73.530],
+  ["M9", 58.160, 61.530],
+  ["M9", 58.160, 65.530],
+  ["M9", 58.160, 69.530],
+  ["M9", 58.160, 73.530],
+  ["M9", 118.640, 61.530],
+  ["M9", 118.640, 65.530],
+  ["M9", 118.640, 69.530],
+  ["M9", 118.640, 73.530],
+  ["M9", 110.000, 61.530],
+  ["M9", 110.000, 65.530],
+  ["M9", 110.000, 69.530],
+  ["M9", 110.000, 73.530],
+  ["M9", 170.480, 61.530],
+  ["M9", 170.480, 65.530],
+  ["M9", 170.480, 69.530],
+  ["M9", 170.480, 73.530],
+  ["M9", 161.840, 61.530],
+  ["M9", 161.840, 65.530],
+  ["M9", 161.840, 69.530],
+  ["M9", 161.840, 73.530],
+  ["M9", 222.320, 61.530],
+  ["M9", 222.320, 65.530],
+  ["M9", 222.320, 69.530],
+  ["M9", 222.320, 73.530],
+  ["M9", 213.680, 61.530],
+  ["M9", 213.680, 65.530],
+  ["M9", 213.680, 69.530],
+  ["M9", 213.680, 73.530],
+  ["M9", 265.520, 61.530],
+  ["M9", 265.520, 65.530],
+  ["M9", 265.520, 69.530],
+  ["M9", 265.520, 73.530],
+  ["M9", 317.360, 61.530],
+  ["M9", 317.360, 65.530],
+  ["M9", 317.360, 69.530],
+  ["M9", 317.360, 73.530],
+  ["M9", 308.720, 61.530],
+  ["M9", 308.720, 65.530],
+  ["M9", 308.720, 69.530],
+  ["M9", 308.720, 73.530],
+  ["M9", 369.200, 61.530],
+  ["M9", 369.200, 65.530],
+  ["M9", 369.200, 69.530],
+  ["M9", 369.200, 73.530],
+  ["M9", 360.560, 61.530],
+  ["M9", 360.560, 65.530],
+  ["M9", 360.560, 69.530],
+  ["M9", 360.560, 73.530],
+  ["M9", 421.040, 61.530],
+  ["M9", 421.040, 65.530],
+  ["M9", 421.040, 69.530],
+  ["M9", 421.040, 73.530],
+  ["M9", 412.400, 61.530],
+  ["M9", 412.400, 65.530],
+  ["M9", 412.400, 69.530],
+  ["M9", 412.400, 73.530],
+  ["M9", 472.880, 61.530],
+  ["M9", 472.880, 65.530],
+  ["M9", 472.880, 69.530],
+  ["M9", 472.880, 73.530],
+  ["M9", 464.240, 61.530],
+  ["M9", 464.240, 65.530],
+  ["M9", 464.240, 69.530],
+  ["M9", 464.240, 73.530],
+  ["M9", 516.080, 61.530],
+  ["M9", 516.080, 65.530],
+  ["M9", 516.080, 69.530],
+  ["M9", 516.080, 73.530],
+  ["M9", 507.440, 61.530],
+  ["M9", 507.440, 65.530],
+  ["M9", 507.440, 69.530],
+  ["M9", 507.440, 73.530],
+  ["M9", 567.920, 61.530],
+  ["M9", 567.920, 65.530],
+  ["M9", 567.920, 69.530],
+  ["M9", 567.920, 73.530],
+  ["M9", 559.280, 61.530],
+  ["M9", 559.280, 65.530],
+  ["M9", 559.280, 69.530],
+  ["M9", 559.280, 73.530],
+  ["M9", 14.960, 111.530],
+  ["M9", 14.960, 115.530],
+  ["M9", 14.960, 119.530],
+  ["M9", 14.960, 123.530],
+  ["M9", 66.800, 111.530],
+  ["M9", 66.800, 115.530],
+  ["M9", 66.800, 119.530],
+  ["M9", 66.800, 123.530],
+  ["M9", 58.160, 111.530],
+  ["M9", 58.160, 115.530],
+  ["M9", 58.160, 119.530],
+  ["M9", 58.160, 123.530],
+  ["M9", 118.640, 111.530],
+  ["M9", 118.640, 115.530],
+  ["M9", 118.640, 119.530],
+  ["M9", 118.640, 123.530],
+  ["M9", 110.000, 111.530],
+  ["M9", 110.000, 115.530],
+  ["M9", 110.000, 119.530],
+  ["M9", 110.000, 123.530],
+  ["M9", 170.480, 111.530],
+  ["M9", 170.480, 115.530],
+  ["M9", 170.480, 119.530],
+  ["M9", 170.480, 123.530],
+  ["M9", 161.840, 111.530],
+  ["M9", 161.840, 115.530],
+  ["M9", 161.840, 119.530],
+  ["M9", 161.840, 123.530],
+  ["M9", 222.320, 111.530],
+  ["M9", 222.320, 115.530],
+  ["M9", 222.320, 119.530],
+  ["M9", 222.320, 123.530],
+  ["M9", 213.680, 111.530],
+  ["M9", 213.680, 115.530],
+  ["M9", 213.680, 119.530],
+  ["M9", 213.680, 123.530],
+  ["M9", 265.520, 111.530],
+  ["M9", 265.520, 115.530],
+  ["M9", 265.520, 119.530],
+  ["M9", 265.520, 123.530],
+  ["M9", 317.360, 111.530],
+  ["M9", 317.360, 115.530],
+  ["M9", 317.360, 119.530],
+  ["M9", 317.360, 123.530],
+  ["M9", 308.720, 111.530],
+  ["M9", 308.720, 115.530],
+  ["M9", 308.720, 119.530],
+  ["M9", 308.720, 123.530],
+  ["M9", 369.200, 111.530],
+  ["M9", 369.200, 115.530],
+  ["M9", 369.200, 119.530],
+  ["M9", 369.200, 123.530],
+  ["M9", 360.560, 111.530],
+  ["M9", 360.560, 115.530],
+  ["M9", 360.560, 119.530],
+  ["M9", 360.560, 123.530],
+  ["M9", 421.040, 111.530],
+  ["M9", 421.040, 115.530],
+  ["M9", 421.040, 119.530],
+  ["M9", 421.040, 123.530],
+  ["M9", 412.400, 111.530],
+  ["M9", 412.400, 115.530],
+  ["M9", 412.400, 119.530],
+  ["M9", 412.400, 123.530],
+  ["M9", 472.880, 111.530],
+  ["M9", 472.880, 115.530],
+  ["M9", 472.880, 119.530],
+  ["M9", 472.880, 123.530],
+  ["M9", 464.240, 111.530],
+  ["M9", 464.240, 115.530],
+  ["M9", 464.240, 119.530],
+  ["M9", 464.240, 123.530],
+  ["M9", 516.080, 111.530],
+  ["M9", 516.080, 115.530],
+  ["M9", 516.080, 119.530],
+  ["M9", 516.080, 123.530],
+  ["M9", 507.440, 111.530],
+  ["M9", 507.440, 115.530],
+  ["M9", 507.440, 119.530],
+  ["M9", 507.440, 123.530],
+  ["M9", 567.920, 111.530],
+  ["M9", 567.920, 115.530],
+  ["M9", 567.920, 119.530],
+  ["M9", 567.920, 123.530],
+  ["M9", 559.280, 111.530],
+  ["M9", 559.280, 115.530],
+  ["M9", 559.280, 119.530],
+  ["M9", 559.280, 123.530],
+  ["M9", 14.960, 161.530],
+  ["M9", 14.960, 165.530],
+  ["M9", 14.960, 169.530],
+  ["M9", 14.960, 173.530],
+  ["M9", 66.800, 161.530],
+  ["M9", 66.800, 165.530],
+  ["M9", 66.800, 169.530],
+  ["M9", 66.800, 173.530],
+  ["M9", 58.160, 161.530],
+  ["M9", 58.160, 165.530],
+  ["M9", 58.160, 169.530],
+  ["M9", 58.160, 173.530],
+  ["M9", 118.640, 161.530],
+  ["M9", 118.640, 165.530],
+  ["M9", 118.640, 169.530],
+  ["M9", 118.640, 173.530],
+  ["M9", 110.000, 161.530],
+  ["M9", 110.000, 165.530],
+  ["M9", 110.000, 169.530],
+  ["M9", 110.000, 173.530],
+  ["M9", 170.480, 161.530],
+  ["M9", 170.480, 165.530],
+  ["M9", 170.480, 169.530],
+  ["M9", 170.480, 173.530],
+  ["M9", 161.840, 161.530],
+  ["M9", 161.840, 165.530],
+  ["M9", 161.840, 169.530],
+  ["M9", 161.840, 173.530],
+  ["M9", 222.320, 161.530],
+  ["M9", 222.320, 165.530],
+  ["M9", 222.320, 169.530],
+  ["M9", 222.320, 173.530],
+  ["M9", 213.680, 161.530],
+  ["M9", 213.680, 165.530],
+  ["M9", 213.680, 169.530],
+  ["M9", 213.680, 173.530],
+  ["M9", 265.520, 161.530],
+  ["M9", 265.520, 165.530],
+  ["M9", 265.520, 169.530],
+  ["M9", 265.520, 173.530],
+  ["M9", 317.360, 161.530],
+  ["M9", 317.360, 165.530],
+  ["M9", 317.360, 169.530],
+  ["M9", 317.360, 173.530],
+  ["M9", 308.720, 161.530],
+  ["M9", 308.720, 165.530],
+  ["M9", 308.720, 169.530],
+  ["M9", 308.720, 173.530],
+  ["M9", 369.200, 161.530],
+  ["M9", 369.200, 165.530],
+  ["M9", 369.200, 169.530],
+  ["M9", 369.200, 173.530],
+  ["M9", 360.560, 161.530],
+  ["M9", 360.560, 165.530],
+  ["M9", 360.560, 169.530],
+  ["M9", 360.560, 173.530],
+  ["M9", 421.040, 161.530],
+  ["M9", 421.040, 165.530],
+  ["M9", 421.040, 169.530],
+  ["M9", 421.040, 173.530],
+  ["M9", 412.400, 161.530],
+  ["M9", 412.400, 165.530],
+  ["M9", 412.400, 169.530],
+  ["M9", 412.400, 173.530],
+  ["M9", 472.880, 161.530],
+  ["M9", 472.880, 165.530],
+  ["M9", 472.880, 169.530],
+  ["M9", 472.880, 173.530],
+  ["M9", 464.240, 161.530],
+  ["M9", 464.240, 165.530],
+  ["M9", 464.240, 169.530],
+  ["M9", 464.240, 173.530],
+  ["M9", 516.080, 161.530],
+  ["M9", 516.080, 165.530],
+  ["M9", 516.080, 169.530],
+  ["M9", 516.080, 173.530],
+  ["M9", 507.440, 161.530],
+  ["M9", 507.440, 165.530],
+  ["M9", 507.440, 169.530],
+  ["M9", 507.440, 173.530],
+  ["M9", 567.920, 161.530],
+  ["M9", 567.920, 165.530],
+  ["M9", 567.920, 169.530],
+  ["M9", 567.920, 173.530],
+  ["M9", 559.280, 161.530],
+  ["M9", 559.280, 165.530],
+  ["M9", 559.280, 169.530],
+  ["M9", 559.280, 173.530]
 ]
 # VSS: 48 bumps, 352 feed points
 sources.VSS = [
-  ["M9", 45.200, 31.130],
-  ["M9", 45.200, 35.130],
-  ["M9", 45.200, 39.130],
-  ["M9", 45.200, 43.130],
-  ["M9", 36.560, 31.130],
-  ["M9", 36.560, 35.130],
-  ["M9", 36.560, 39.130],
-  ["M9", 36.560, 43.130],
-  ["M9", 97.040, 31.130],
-  ["M9", 97.040, 35.130],
-  ["M9", 97.040, 39.130],
-  ["M9", 97.040, 43.130],
-  ["M9", 88.400, 31.130],
-  ["M9", 88.400, 35.130],
-  ["M9", 88.400, 39.130],
-  ["M9", 88.400, 43.130],
-  ["M9", 140.240, 31.130],
-  ["M9", 140.240, 35.130],
-  ["M9", 140.240, 39.130],
-  ["M9", 140.240, 43.130],
-  ["M9", 192.080, 31.130],
-  ["M9", 192.080, 35.130],
-  ["M9", 192.080, 39.130],
-  ["M9", 192.080, 43.130],
-  ["M9", 183.440, 31.130],
-  ["M9", 183.440, 35.130],
-  ["M9", 183.440, 39.130],
-  ["M9", 183.440, 43.130],
-  ["M9", 243.920, 31.130],
-  ["M9", 243.920, 35.130],
-  ["M9", 243.920, 39.130],
-  ["M9", 243.920, 43.130],
-  ["M9", 235.280, 31.130],
-  ["M9", 235.280, 35.130],
-  ["M9", 235.280, 39.130],
-  ["M9", 235.280, 43.130],
-  ["M9", 295.760, 31.130],
-  ["M9", 295.760, 35.130],
-  ["M9", 295.760, 39.130],
-  ["M9", 295.760, 43.130],
-  ["M9", 287.120, 31.130],
-  ["M9", 287.120, 35.130],
-  ["M9", 287.120, 39.130],
-  ["M9", 287.120, 43.130],
-  ["M9", 347.600, 31.130],
-  ["M9", 347.600, 35.130],
-  ["M9", 347.600, 39.130],
-  ["M9", 347.600, 43.130],
-  ["M9", 338.960, 31.130],
-  ["M9", 338.960, 35.130],
-  ["M9", 338.960, 39.130],
-  ["M9", 338.960, 43.130],
-  ["M9", 390.800, 31.130],
-  ["M9", 390.800, 35.130],
-  ["M9", 390.800, 39.130],
-  ["M9", 390.800, 43.130],
-  ["M9", 382.160, 31.130],
-  ["M9", 382.160, 35.130],
-  ["M9", 382.160, 39.130],
-  ["M9", 382.160, 43.130],
-  ["M9", 442.640, 31.130],
-  ["M9", 442.640, 35.130],
-  ["M9", 442.640, 39.130],
-  ["M9", 442.640, 43.130],
-  ["M9", 434.000, 31.130],
-  ["M9", 434.000, 35.130],
-  ["M9", 434.000, 39.130],
-  ["M9", 434.000, 43.130],
-  ["M9", 494.480, 31.130],
-  ["M9", 494.480, 35.130],
-  ["M9", 494.480, 39.130],
-  ["M9", 494.480, 43.130],
-  ["M9", 485.840, 31.130],
-  ["M9", 485.840, 35.130],
-  ["M9", 485.840, 39.130],
-  ["M9", 485.840, 43.130],
-  ["M9", 546.320, 31.130],
-  ["M9", 546.320, 35.130],
-  ["M9", 546.320, 39.130],
-  ["M9", 546.320, 43.130],
-  ["M9", 537.680, 31.130],
-  ["M9", 537.680, 35.130],
-  ["M9", 537.680, 39.130],
-  ["M9", 537.680, 43.130],
-  ["M9", 589.520, 31.130],
-  ["M9", 589.520, 35.130],
-  ["M9", 589.520, 39.130],
-  ["M9", 589.520, 43.130],
-  ["M9", 45.200, 81.130],
-  ["M9", 45.200, 85.130],
-  ["M9", 45.200, 89.130],
-  ["M9", 45.200, 93.130],
-  ["M9", 36.560, 81.130],
-  ["M9", 36.560, 85.130],
-  ["M9", 36.560, 89.130],
-  ["M9", 36.560, 93.130],
-  ["M9", 97.040, 81.130],
-  ["M9", 97.040, 85.130],
-  ["M9", 97.040, 89.130],
-  ["M9", 97.040, 93.130],
-  ["M9", 88.400, 81.130],
-  ["M9", 88.400, 85.130],
-  ["M9", 88.400, 89.130],
-  ["M9", 88.400, 93.130],
-  ["M9", 140.240, 81.130],
-  ["M9", 140.240, 85.130],
-  ["M9", 140.240, 89.130],
-  ["M9", 140.240, 93.130],
-  ["M9", 192.080, 81.130],
-  ["M9", 192.080, 85.130],
-  ["M9", 192.080, 89.130],
-  ["M9", 192.080, 93.130],
-  ["M9", 183.440, 81.130],
-  ["M9", 183.440, 85.130],
-  ["M9", 183.440, 89.130],
-  ["M9", 183.440, 93.130],
-  ["M9", 243.920, 81.130],
-  ["M9", 243.920, 85.130],
-  ["M9", 243.920, 89.130],
-  ["M9", 243.920, 93.130],
-  ["M9", 235.280, 81.130],
-  ["M9", 235.280, 85.130],
-  ["M9", 235.280, 89.130],
-  ["M9", 235.280, 93.130],
-  ["M9", 295.760, 81.130],
-  ["M9", 295.760, 85.130],
-  ["M9", 295.760, 89.130],
-  ["M9", 295.760, 93.130],
-  ["M9", 287.120, 81.130],
-  ["M9", 287.120, 85.130],
-  ["M9", 287.120, 89.130],
-  ["M9", 287.120, 93.130],
-  ["M9", 347.600, 81.130],
-  ["M9", 347.600, 85.130],
-  ["M9", 347.600, 89.130],
-  ["M9", 347.600, 93.130],
-  ["M9", 338.960, 81.130],
-  ["M9", 338.960, 85.130],
-  ["M9", 338.960, 89.130],
-  ["M9", 338.960, 93.130],
-  ["M9", 390.800, 81.130],
-  ["M9", 390.800, 85.130],
-  ["M9", 390.800, 89.130],
-  ["M9", 390.800, 93.130],
-  ["M9", 382.160, 81.130],
-  ["M9", 382.160, 85.130],
-  ["M9", 382.160, 89.130],
-  ["M9", 382.160, 93.130],
-  ["M9", 442.640, 81.130],
-  ["M9", 442.640, 85.130],
-  ["M9", 442.640, 89.130],
-  ["M9", 442.640, 93.130],
-  ["M9", 434.000, 81.130],
-  ["M9", 434.000, 85.130],
-  ["M9", 434.000, 89.130],
-  ["M9", 434.000, 93.130],
-  ["M9", 494.480, 81.130],
-  ["M9", 494.480, 85.130],
-  ["M9", 494.480, 89.130],
-  ["M9", 494.480, 93.130],
-  ["M9", 485.840, 81.130],
-  ["M9", 485.840, 85.130],
-  ["M9", 485.840, 89.130],
-  ["M9", 485.840, 93.130],
-  ["M9", 546.320, 81.130],
-  ["M9", 546.320, 85.130],
-  ["M9", 546.320, 89.130],
-  ["M9", 546.320, 93.130],
-  ["M9", 537.680, 81.130],
-  ["M9", 537.680, 85.130],
-  ["M9", 537.680, 89.130],
-  ["M9", 537.680, 93.130],
-  ["M9", 589.520, 81.130],
-  ["M9", 589.520, 85.130],
-  ["M9", 589.520, 89.130],
-  ["M9", 589.520, 93.130],
-  ["M9", 45.200, 131.130],
-  ["M9", 45.200, 135.130],
-  ["M9", 45.200, 139.130],
-  ["M9", 45.200, 143.130],
-  ["M9", 36.560, 131.130],
-  ["M9", 36.560, 135.130],
-  ["M9", 36.560, 139.130],
-  ["M9", 36.560, 143.130],
-  ["M9", 97.040, 131.130],
-  ["M9", 97.040, 135.130],
-  ["M9", 97.040, 139.130],
-  ["M9", 97.040, 143.130],
-  ["M9", 88.400, 131.130],
-  ["M9", 88.400, 135.130],
-  ["M9", 88.400, 139.130],
-  ["M9", 88.400, 143.130],
-  ["M9", 140.240, 131.130],
-  ["M9", 140.240, 135.130],
-  ["M9", 140.240, 139.130],
-  ["M9", 140.240, 143.130],
-  ["M9", 192.080, 131.130],
-  ["M9", 192.080, 135.130],
-  ["M9", 192.080, 139.130],
-  ["M9", 192.080, 143.130],
-  ["M9", 183.440, 131.130],
-  ["M9", 183.440, 135.130],
-  ["M9", 183.440, 139.130],
-  ["M9", 183.440, 143.130],
-  ["M9", 243.920, 131.130],
-  ["M9", 243.920, 135.130],
-  ["M9", 243.920, 139.130],
-  ["M9", 243.920, 143.130],
-  ["M9", 235.280, 131.130],
-  ["M9", 235.280, 135.130],
-  ["M9", 235.280, 139.130],
-  ["M9", 235.280, 143.130],
-  ["M9", 295.760, 131.130],
-  ["M9", 295.760, 135.130],
-  ["M9", 295.760, 139.130],
-  ["M9", 295.760, 143.130],
-  ["M9", 287.120, 131.130],
-  ["M9", 287.120, 135.130],
-  ["M9", 287.120, 139.130],
-  ["M9", 287.120, 143.130],
-  ["M9", 347.600, 131.130],
-  ["M9", 347.600, 135.130],
-  ["M9", 347.600, 139.130],
-  ["M9", 347.600, 143.130],
-  ["M9", 338.960, 131.130],
-  ["M9", 338.960, 135.130],
-  ["M9", 338.960, 139.130],
-  ["M9", 338.960, 143.130],
-  ["M9", 390.800, 131.130],
-  ["M9", 390.800, 135.130],
-  ["M9", 390.800, 139.130],
-  ["M9", 390.800, 143.130],
-  ["M9", 382.160, 131.130],
-  ["M9", 382.160, 135.130],
-  ["M9", 382.160, 139.130],
-  ["M9", 382.160, 143.130],
-  ["M9", 442.640, 131.130],
-  ["M9", 442.640, 135.130],
-  ["M9", 442.640, 139.130],
-  ["M9", 442.640, 143.130],
-  ["M9", 434.000, 131.130],
-  ["M9", 434.000, 135.130],
-  ["M9", 434.000, 139.130],
-  ["M9", 434.000, 143.130],
-  ["M9", 494.480, 131.130],
-  ["M9", 494.480, 135.130],
-  ["M9", 494.480, 139.130],
-  ["M9", 494.480, 143.130],
-  ["M9", 485.840, 131.130],
-  ["M9", 485.840, 135.130],
-  ["M9", 485.840, 139.130],
-  ["M9", 485.840, 143.130],
-  ["M9", 546.320, 131.130],
-  ["M9", 546.320, 135.130],
-  ["M9", 546.320, 139.130],
-  ["M9", 546.320, 143.130],
-  ["M9", 537.680, 131.130],
-  ["M9", 537.680, 135.130],
-  ["M9", 537.680, 139.130],
-  ["M9", 537.680, 143.130],
-  ["M9", 589.520, 131.130],
-  ["M9", 589.520, 135.130],
-  ["M9", 589.520, 139.130],
-  ["M9", 589.520, 143.130],
-  ["M9", 45.200, 181.130],
-  ["M9", 45.200, 185.130],
-  ["M9", 45.200, 189.130],
-  ["M9", 45.200, 193.130],
-  ["M9", 36.560, 181.130],
-  ["M9", 36.560, 185.130],
-  ["M9", 36.560, 189.130],
-  ["M9", 36.560, 193.130],
-  ["M9", 97.040, 181.130],
-  ["M9", 97.040, 185.130],
-  ["M9", 97.040, 189.130],
-  ["M9", 97.040, 193.130],
-  ["M9", 88.400, 181.130],
-  ["M9", 88.400, 185.130],
-  ["M9", 88.400, 189.130],
-  ["M9", 88.400, 193.130],
-  ["M9", 140.240, 181.130],
-  ["M9", 140.240, 185.130],
-  ["M9", 140.240, 189.130],
-  ["M9", 140.240, 193.130],
-  ["M9", 192.080, 181.130],
-  ["M9", 192.080, 185.130],
-  ["M9", 192.080, 189.130],
-  ["M9", 192.080, 193.130],
-  ["M9", 183.440, 181.130],
-  ["M9", 183.440, 185.130],
-  ["M9", 183.440, 189.130],
-  ["M9", 183.440, 193.130],
-  ["M9", 243.920, 181.130],
-  ["M9", 243.920, 185.130],
-  ["M9", 243.920, 189.130],
-  ["M9", 243.920, 193.130],
-  ["M9", 235.280, 181.130],
-  ["M9", 235.280, 185.130],
-  ["M9", 235.280, 189.130],
-  ["M9", 235.280, 193.130],
-  ["M9", 295.760, 181.130],
-  ["M9", 295.760, 185.130],
-  ["M9", 295.760, 189.130],
-  ["M9", 295.760, 193.130],
-  ["M9", 287.120, 181.130],
-  ["M9", 287.120, 185.130],
-  ["M9", 287.120, 189.130],
-  ["M9", 287.120, 193.130],
-  ["M9", 347.600, 181.130],
-  ["M9", 347.600, 185.130],
-  ["M9", 347.600, 189.130],
-  ["M9", 347.600, 193.130],
-  ["M9", 338.960, 181.130],
-  ["M9", 338.960, 185.130],
-  ["M9", 338.960, 189.130],
-  ["M9", 338.960, 193.130],
-  ["M9", 390.800, 181.130],
-  ["M9", 390.800, 185.130],
-  ["M9", 390.800, 189.130],
-  ["M9", 390.800, 193.130],
-  ["M9", 382.160, 181.130],
-  ["M9", 382.160, 185.130],
-  ["M9", 382.160, 189.130],
-  ["M9", 382.160, 193.130],
-  ["M9", 442.640, 181.130],
-  ["M9", 442.640, 185.130],
-  ["M9", 442.640, 189.130],
-  ["M9", 442.640, 193.130],
-  ["M9", 434.000, 181.130],
-  ["M9", 434.000, 185.130],
-  ["M9", 434.000, 189.130],
-  ["M9", 434.000, 193.130],
-  ["M9", 494.480, 181.130],
-  ["M9", 494.480, 185.130],
-  ["M9", 494.480, 189.130],
-  ["M9", 494.480, 193.130],
-  ["M9", 485.840, 181.130],
-  ["M9", 485.840, 185.130],
-  ["M9", 485.840, 189.130],
-  ["M9", 485.840, 193.130],
-  ["M9", 546.320, 181.130],
-  ["M9", 546.320, 185.130],
-  ["M9", 546.320, 189.130],
-  ["M9", 546.320, 193.130],
-  ["M9", 537.680, 181.130],
-  ["M9", 537.680, 185.130],
-  ["M9", 537.680, 189.130],
-  ["M9", 537.680, 193.130],
-  ["M9", 589.520, 181.130],
-  ["M9", 589.520, 185.130],
-  ["M9", 589.520, 189.130],
-  ["M9", 589.520, 193.130]
+  ["M9", 45.200, 36.530],
+  ["M9", 45.200, 40.530],
+  ["M9", 45.200, 44.530],
+  ["M9", 45.200, 48.530],
+  ["M9", 36.560, 36.530],
+  ["M9", 36.560, 40.530],
+  ["M9", 36.560, 44.530],
+  ["M9", 36.560, 48.530],
+  ["M9", 97.040, 36.530],
+  ["M9", 97.040, 40.530],
+  ["M9", 97.040, 44.530],
+  ["M9", 97.040, 48.530],
+  ["M9", 88.400, 36.530],
+  ["M9", 88.400, 40.530],
+  ["M9", 88.400, 44.530],
+  ["M9", 88.400, 48.530],
+  ["M9", 140.240, 36.530],
+  ["M9", 140.240, 40.530],
+  ["M9", 140.240, 44.530],
+  ["M9", 140.240, 48.530],
+  ["M9", 192.080, 36.530],
+  ["M9", 192.080, 40.530],
+  ["M9", 192.080, 44.530],
+  ["M9", 192.080, 48.530],
+  ["M9", 183.440, 36.530],
+  ["M9", 183.440, 40.530],
+  ["M9", 183.440, 44.530],
+  ["M9", 183.440, 48.530],
+  ["M9", 243.920, 36.530],
+  ["M9", 243.920, 40.530],
+  ["M9", 243.920, 44.530],
+  ["M9", 243.920, 48.530],
+  ["M9", 235.280, 36.530],
+  ["M9", 235.280, 40.530],
+  ["M9", 235.280, 44.530],
+  ["M9", 235.280, 48.530],
+  ["M9", 295.760, 36.530],
+  ["M9", 295.760, 40.530],
+  ["M9", 295.760, 44.530],
+  ["M9", 295.760, 48.530],
+  ["M9", 287.120, 36.530],
+  ["M9", 287.120, 40.530],
+  ["M9", 287.120, 44.530],
+  ["M9", 287.120, 48.530],
+  ["M9", 347.600, 36.530],
+  ["M9", 347.600, 40.530],
+  ["M9", 347.600, 44.530],
+  ["M9", 347.600, 48.530],
+  ["M9", 338.960, 36.530],
+  ["M9", 338.960, 40.530],
+  ["M9", 338.960, 44.530],
+  ["M9", 338.960, 48.530],
+  ["M9", 390.800, 36.530],
+  ["M9", 390.800, 40.530],
+  ["M9", 390.800, 44.530],
+  ["M9", 390.800, 48.530],
+  ["M9", 382.160, 36.530],
+  ["M9", 382.160, 40.530],
+  ["M9", 382.160, 44.530],
+  ["M9", 382.160, 48.530],
+  ["M9", 442.640, 36.530],
+  ["M9", 442.640, 40.530],
+  ["M9", 442.640, 44.530],
+  ["M9", 442.640, 48.530],
+  ["M9", 434.000, 36.530],
+  ["M9", 434.000, 40.530],
+  ["M9", 434.000, 44.530],
+  ["M9", 434.000, 48.530],
+  ["M9", 494.480, 36.530],
+  ["M9", 494.480, 40.530],
+  ["M9", 494.480, 44.530],
+  ["M9", 494.480, 48.530],
+  ["M9", 485.840, 36.530],
+  ["M9", 485.840, 40.530],
+  ["M9", 485.840, 44.530],
+  ["M9", 485.840, 48.530],
+  ["M9", 546.320, 36.530],
+  ["M9", 546.320, 40.530],
+  ["M9", 546.320, 44.530],
+  ["M9", 546.320, 48.530],
+  ["M9", 537.680, 36.530],
+  ["M9", 537.680, 40.530],
+  ["M9", 537.680, 44.530],
+  ["M9", 537.680, 48.530],
+  ["M9", 589.520, 36.530],
+  ["M9", 589.520, 40.530],
+  ["M9", 589.520, 44.530],
+  ["M9", 589.520, 48.530],
+  ["M9", 45.200, 86.530],
+  ["M9", 45.200, 90.530],
+  ["M9", 45.200, 94.530],
+  ["M9", 45.200, 98.530],
+  ["M9", 36.560, 86.530],
+  ["M9", 36.560, 90.530],
+  ["M9", 36.560, 94.530],
+  ["M9", 36.560, 98.530],
+  ["M9", 97.040, 86.530],
+  ["M9", 97.040, 90.530],
+  ["M9", 97.040, 94.530],
+  ["M9", 97.040, 98.530],
+  ["M9", 88.400, 86.530],
+  ["M9", 88.400, 90.530],
+  ["M9", 88.400, 94.530],
+  ["M9", 88.400, 98.530],
+  ["M9", 140.240, 86.530],
+  ["M9", 140.240, 90.530],
+  ["M9", 140.240, 94.530],
+  ["M9", 140.240, 98.530],
+  ["M9", 192.080, 86.530],
+  ["M9", 192.080, 90.530],
+  ["M9", 192.080, 94.530],
+  ["M9", 192.080, 98.530],
+  ["M9", 183.440, 86.530],
+  ["M9", 183.440, 90.530],
+  ["M9", 183.440, 94.530],
+  ["M9", 183.440, 98.530],
+  ["M9", 243.920, 86.530],
+  ["M9", 243.920, 90.530],
+  ["M9", 243.920, 94.530],
+  ["M9", 243.920, 98.530],
+  ["M9", 235.280, 86.530],
+  ["M9", 235.280, 90.530],
+  ["M9", 235.280, 94.530],
+  ["M9", 235.280, 98.530],
+  ["M9", 295.760, 86.530],
+  ["M9", 295.760, 90.530],
+  ["M9", 295.760, 94.530],
+  ["M9", 295.760, 98.530],
+  ["M9", 287.120, 86.530],
+  ["M9", 287.120, 90.530],
+  ["M9", 287.120, 94.530],
+  ["M9", 287.120, 98.530],
+  ["M9", 347.600, 86.530],
+  ["M9", 347.600, 90.530],
+  ["M9", 347.600, 94.530],
+  ["M9", 347.600, 98.530],
+  ["M9", 338.960, 86.530],
+  ["M9", 338.960, 90.530],
+  ["M9", 338.960, 94.530],
+  ["M9", 338.960, 98.530],
+  ["M9", 390.800, 86.530],
+  ["M9", 390.800, 90.530],
+  ["M9", 390.800, 94.530],
+  ["M9", 390.800, 98.530],
+  ["M9", 382.160, 86.530],
+  ["M9", 382.160, 90.530],
+  ["M9", 382.160, 94.530],
+  ["M9", 382.160, 98.530],
+  ["M9", 442.640, 86.530],
+  ["M9", 442.640, 90.530],
+  ["M9", 442.640, 94.530],
+  ["M9", 442.640, 98.530],
+  ["M9", 434.000, 86.530],
+  ["M9", 434.000, 90.530],
+  ["M9", 434.000, 94.530],
+  ["M9", 434.000, 98.530],
+  ["M9", 494.480, 86.530],
+  ["M9", 494.480, 90.530],
+  ["M9", 494.480, 94.530],
+  ["M9", 494.480, 98.530],
+  ["M9", 485.840, 86.530],
+  ["M9", 485.840, 90.530],
+  ["M9", 485.840, 94.530],
+  ["M9", 485.840, 98.530],
+  ["M9", 546.320, 86.530],
+  ["M9", 546.320, 90.530],
+  ["M9", 546.320, 94.530],
+  ["M9", 546.320, 98.530],
+  ["M9", 537.680, 86.530],
+  ["M9", 537.680, 90.530],
+  ["M9", 537.680, 94.530],
+  ["M9", 537.680, 98.530],
+  ["M9", 589.520, 86.530],
+  ["M9", 589.520, 90.530],
+  ["M9", 589.520, 94.530],
+  ["M9", 589.520, 98.530],
+  ["M9", 45.200, 136.530],
+  ["M9", 45.200, 140.530],
+  ["M9", 45.200, 144.530],
+  ["M9", 45.200, 148.530],
+  ["M9", 36.560, 136.530],
+  ["M9", 36.560, 140.530],
+  ["M9", 36.560, 144.530],
+  ["M9", 36.560, 148.530],
+  ["M9", 97.040, 136.530],
+  ["M9", 97.040, 140.530],
+  ["M9", 97.040, 144.530],
+  ["M9", 97.040, 148.530],
+  ["M9", 88.400, 136.530],
+  ["M9", 88.400, 140.530],
+  ["M9", 88.400, 144.530],
+  ["M9", 88.400, 148.530],
+  ["M9", 140.240, 136.530],
+  ["M9", 140.240, 140.530],
+  ["M9", 140.240, 144.530],
+  ["M9", 140.240, 148.530],
+  ["M9", 192.080, 136.530],
+  ["M9", 192.080, 140.530],
+  ["M9", 192.080, 144.530],
+  ["M9", 192.080, 148.530],
+  ["M9", 183.440, 136.530],
+  ["M9", 183.440, 140.530],
+  ["M9", 183.440, 144.530],
+  ["M9", 183.440, 148.530],
+  ["M9", 243.920, 136.530],
+  ["M9", 243.920, 140.530],
+  ["M9", 243.920, 144.530],
+  ["M9", 243.920, 148.530],
+  ["M9", 235.280, 136.530],
+  ["M9", 235.280, 140.530],
+  ["M9", 235.280, 144.530],
+  ["M9", 235.280, 148.530],
+  ["M9", 295.760, 136.530],
+  ["M9", 295.760, 140.530],
+  ["M9", 295.760, 144.530],
+  ["M9", 295.760, 148.530],
+  ["M9", 287.120, 136.530],
+  ["M9", 287.120, 140.530],
+  ["M9", 287.120, 144.530],
+  ["M9", 287.120, 148.530],
+  ["M9", 347.600, 136.530],
+  ["M9", 347.600, 140.530],
+  ["M9", 347.600, 144.530],
+  ["M9", 347.600, 148.530],
+  ["M9", 338.960, 136.530],
+  ["M9", 338.960, 140.530],
+  ["M9", 338.960, 144.530],
+  ["M9", 338.960, 148.530],
+  ["M9", 390.800, 136.530],
+  ["M9", 390.800, 140.530],
+  ["M9", 390.800, 144.530],
+  ["M9", 390.800, 148.530],
+  ["M9", 382.160, 136.530],
+  ["M9", 382.160, 140.530],
+  ["M9", 382.160, 144.530],
+  ["M9", 382.160, 148.530],
+  ["M9", 442.640, 136.530],
+  ["M9", 442.640, 140.530],
+  ["M9", 442.640, 144.530],
+  ["M9", 442.640, 148.530],
+  ["M9", 434.000, 136.530],
+  ["M9", 434.000, 140.530],
+  ["M9", 434.000, 144.530],
+  ["M9", 434.000, 148.530],
+  ["M9", 494.480, 136.530],
+  ["M9", 494.480, 140.530],
+  ["M9", 494.480, 144.530],
+  ["M9", 494.480, 148.530],
+  ["M9", 485.840, 136.530],
+  ["M9", 485.840, 140.530],
+  ["M9", 485.840, 144.530],
+  ["M9", 485.840, 148.530],
+  ["M9", 546.320, 136.530],
+  ["M9", 546.320, 140.530],
+  ["M9", 546.320, 144.530],
+  ["M9", 546.320, 148.530],
+  ["M9", 537.680, 136.530],
+  ["M9", 537.680, 140.530],
+  ["M9", 537.680, 144.530],
+  ["M9", 537.680, 148.530],
+  ["M9", 589.520, 136.530],
+  ["M9", 589.520, 140.530],
+  ["M9", 589.520, 144.530],
+  ["M9", 589.520, 148.530],
+  ["M9", 45.200, 186.530],
+  ["M9", 45.200, 190.530],
+  ["M9", 45.200, 194.530],
+  ["M9", 45.200, 198.530],
+  ["M9", 36.560, 186.530],
+  ["M9", 36.560, 190.530],
+  ["M9", 36.560, 194.530],
+  ["M9", 36.560, 198.530],
+  ["M9", 97.040, 186.530],
+  ["M9", 97.040, 190.530],
+  ["M9", 97.040, 194.530],
+  ["M9", 97.040, 198.530],
+  ["M9", 88.400, 186.530],
+  ["M9", 88.400, 190.530],
+  ["M9", 88.400, 194.530],
+  ["M9", 88.400, 198.530],
+  ["M9", 140.240, 186.530],
+  ["M9", 140.240, 190.530],
+  ["M9", 140.240, 194.530],
+  ["M9", 140.240, 198.530],
+  ["M9", 192.080, 186.530],
+  ["M9", 192.080, 190.530],
+  ["M9", 192.080, 194.530],
+  ["M9", 192.080, 198.530],
+  ["M9", 183.440, 186.530],
+  ["M9", 183.440, 190.530],
+  ["M9", 183.440, 194.530],
+  ["M9", 183.440, 198.530],
+  ["M9", 243.920, 186.530],
+  ["M9", 243.920, 190.530],
+  ["M9", 243.920, 194.530],
+  ["M9", 243.920, 198.530],
+  ["M9", 235.280, 186.530],
+  ["M9", 235.280, 190.530],
+  ["M9", 235.280, 194.530],
+  ["M9", 235.280, 198.530],
+  ["M9", 295.760, 186.530],
+  ["M9", 295.760, 190.530],
+  ["M9", 295.760, 194.530],
+  ["M9", 295.760, 198.530],
+  ["M9", 287.120, 186.530],
+  ["M9", 287.120, 190.530],
+  ["M9", 287.120, 194.530],
+  ["M9", 287.120, 198.530],
+  ["M9", 347.600, 186.530],
+  ["M9", 347.600, 190.530],
+  ["M9", 347.600, 194.530],
+  ["M9", 347.600, 198.530],
+  ["M9", 338.960, 186.530],
+  ["M9", 338.960, 190.530],
+  ["M9", 338.960, 194.530],
+  ["M9", 338.960, 198.530],
+  ["M9", 390.800, 186.530],
+  ["M9", 390.800, 190.530],
+  ["M9", 390.800, 194.530],
+  ["M9", 390.800, 198.530],
+  ["M9", 382.160, 186.530],
+  ["M9", 382.160, 190.530],
+  ["M9", 382.160, 194.530],
+  ["M9", 382.160, 198.530],
+  ["M9", 442.640, 186.530],
+  ["M9", 442.640, 190.530],
+  ["M9", 442.640, 194.530],
+  ["M9", 442.640, 198.530],
+  ["M9", 434.000, 186.530],
+  ["M9", 434.000, 190.530],
+  ["M9", 434.000, 194.530],
+  ["M9", 434.000, 198.530],
+  ["M9", 494.480, 186.530],
+  ["M9", 494.480, 190.530],
+  ["M9", 494.480, 194.530],
+  ["M9", 494.480, 198.530],
+  ["M9", 485.840, 186.530],
+  ["M9", 485.840, 190.530],
+  ["M9", 485.840, 194.530],
+  ["M9", 485.840, 198.530],
+  ["M9", 546.320, 186.530],
+  ["M9", 546.320, 190.530],
+  ["M9", 546.320, 194.530],
+  ["M9", 546.320, 198.530],
+  ["M9", 537.680, 186.530],
+  ["M9", 537.680, 190.530],
+  ["M9", 537.680, 194.530],
+  ["M9", 537.680, 198.530],
+  ["M9", 589.520, 186.530],
+  ["M9", 589.520, 190.530],
+  ["M9", 589.520, 194.530],
+  ["M9", 589.520, 198.530]
 ]

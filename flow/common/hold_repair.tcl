@@ -31,7 +31,7 @@ proc hold_summary {label} {
 hold_summary before
 
 set before [llength [[ord::get_db_block] getInsts]]
-source flow/common/clock_tools.tcl
+source flow/common/clock_hold.tcl
 hold_clock_tree 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

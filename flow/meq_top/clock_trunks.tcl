@@ -6,8 +6,9 @@
 #   - a trunk to the eight lanes' clock pins: a binary tree of BUFx12 along
 #     the band above the lane row, with its root over the row's centre, so
 #     that every lane pin sits behind three buffers and equal wire lengths;
-#   - the net CLOCK_regs, behind a buffer at the gate, with the top's own
-#     registers: the tree builder builds only these nets (CTS_ARGS -clk_nets);
+#   - a spine from a buffer at the gate (CLOCK_regs) to a tap in each of
+#     eight columns of the top's own registers (CLOCK_regs_0 to _7): the tree
+#     builder builds only the column nets (CTS_ARGS -clk_nets);
 #   - the SRAMs' clock pins (clk_qtr), taken off before the builder and hung
 #     on the clk_qtr register tree after it (flow/meq_top/cts.tcl), so that
 #     the builder does not put them on a macro tree of their own.
@@ -17,8 +18,12 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_cell BUFx12_ASAP7_75t_L
-set root_cell BUFx24_ASAP7_75t_L
+# The gates and trunks are in SLVT: at the slow corner that brings the lane
+# pins from 360 to 200 ps (a probe on the tree of runs/top_cts_1), so that
+# the lanes' registers, 228 to 239 ps further on, meet the 520 ps target.
+set gate_cell ICGx3_ASAP7_75t_SL
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set root_cell BUFx24_ASAP7_75t_SL
 
 proc ::um_of {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -66,6 +71,9 @@ if {[lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7}} {
   utl::error FLW 803 "clock trunk: expected lanes 0 to 7, found [dict keys $lanes]"
 }
 set lane_top [um_of [[[dict get $lanes 0] getBBox] yMax]]
+set lane_x0 [um_of [[[dict get $lanes 0] getBBox] xMin]]
+set lane_pitch [expr {[um_of [[[dict get $lanes 1] getBBox] xMin]] - $lane_x0}]
+set ::meq_register_nets {}
 
 set index 0
 dict for {clock gate} $gates {
@@ -104,8 +112,14 @@ dict for {clock gate} $gates {
     dict set pin_x $lane [um_of [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
 
-  # The kit's gate is an ICGx1: a buffer beside it takes the trunk's and the
-  # register tree's loads, which would slow its edge to 130 ps.
+  # The RTL's gate is the kit's ICGx1: it becomes an ICGx3 of the same
+  # function, and a buffer beside it takes the trunk's and the register
+  # tree's loads.
+  set master [[ord::get_db] findMaster $gate_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 807 "clock trunk: no master $gate_cell"
+  }
+  $gate swapMaster $master
   set branch_net [place_clock_buffer $trunk_cell ${clock}_gate $gate_x $gate_y $gate_net]
 
   # trunk: root over the row's centre, then the centres of four lanes, then
@@ -128,15 +142,53 @@ dict for {clock gate} $gates {
     }
   }
 
-  # the top's own registers behind a buffer at the gate
+  # The top's own registers lie along the band and the SRAM row, 600 um long
+  # and 60 um high; one tree over all of them left leaves 120 um from their
+  # parents, and the long-wire buffers that repair put there spread the
+  # arrivals over 120 ps at the fast corner (runs/top_cts_2). They are split
+  # into eight columns, one over each lane, and reached by a spine of equal
+  # depth: a buffer at the gate, a root over the row's centre, one buffer for
+  # each half of the row and a tap at the centre of each column's registers.
+  # The builder then builds a compact tree below each tap, and the clock-tree
+  # hook after it brings the columns to one arrival.
   set regs_net [place_clock_buffer $trunk_cell ${clock}_regs $gate_x $gate_y $branch_net]
+  set columns {}
   foreach iterm $others {
-    $iterm disconnect
-    $iterm connect $regs_net
+    set box [$iterm getBBox]
+    set x [um_of [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y_sink [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set column [expr {int(floor(($x - $lane_x0) / $lane_pitch))}]
+    set column [expr {min(7, max(0, $column))}]
+    dict lappend columns $column [list $iterm $x $y_sink]
   }
-  utl::info FLW 806 [format "clock trunk %s: root at %.1f %.1f um, 8 lane pins; %d top sinks on %s" \
-    $clock $mean $y [llength $others] ${clock}_regs]
+  set spine_y [expr {$lane_top + 7.5 + 2.0 * $index}]
+  set spine_net [place_clock_buffer $root_cell ${clock}_spine $mean $spine_y $regs_net]
+  set taps 0
+  foreach half {0 1} {
+    set x [expr {([dict get $pin_x [expr {4 * $half + 1}]] + [dict get $pin_x [expr {4 * $half + 2}]]) / 2}]
+    set half_net [place_clock_buffer $trunk_cell ${clock}_spine_$half $x $spine_y $spine_net]
+    for {set column [expr {4 * $half}]} {$column < 4 * $half + 4} {incr column} {
+      if {![dict exists $columns $column]} continue
+      set sinks [dict get $columns $column]
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+      set tap_net [place_clock_buffer $trunk_cell ${clock}_regs_$column $cx $cy $half_net]
+      foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      lappend ::meq_register_nets ${clock}_regs_$column
+      incr taps
+    }
+  }
+  utl::info FLW 806 [format "clock trunk %s: root at %.1f %.1f um, 8 lane pins; %d top sinks in %d columns" \
+    $clock $mean $y [llength $others] $taps]
   incr index
 }
+
+# the builder builds the column nets only (CTS_ARGS carries the rest)
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::meq_register_nets}"
+utl::info FLW 808 "clock trunk: [llength $::meq_register_nets] register nets for the tree builder"
 
 global_connect

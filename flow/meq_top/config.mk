@@ -77,14 +77,14 @@ export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 
 # clock tree
 # The hook ahead of the builder splits each clock generator gate's output
-# into a trunk of equal lengths to the eight lane pins and a net of the top's
-# own registers; the builder builds only those nets. The hook after it hangs
+# into a trunk of equal lengths to the eight lane pins and a spine to eight
+# columns of the top's own registers; the builder builds only the column
+# nets, which the hook adds to CTS_ARGS as -clk_nets. The hook after it hangs
 # the SRAMs on the clk_qtr register tree, brings lane and top registers of
 # every clock to one arrival, and repairs timing against the built tree.
 export PRE_CTS_TCL = flow/meq_top/clock_trunks.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
-  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L -repair_clock_nets \
-  -clk_nets {clk_core_regs clk_half_regs clk_qtr_regs}
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/meq_top/cts.tcl
 export TOP_SDC = constraints/meq_top.flow.sdc

@@ -14,6 +14,7 @@
 #    built tree, and timing is repaired.
 source flow/common/clock_latency.tcl
 source flow/common/clock_tools.tcl
+source flow/common/clock_hold.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clocks {clk_core clk_half clk_qtr}
@@ -203,17 +204,28 @@ foreach clock $clocks {
   }]
   dict set branches "$clock lanes" [list ${clock}_trunk $probe $offset]
 
-  set pins [top_register_pins $clock]
-  if {![llength $pins]} {
-    utl::error FLW 817 "clock balance: no top registers on $clock"
+  # the top's registers, a branch for each column tap of the spine
+  # (flow/meq_top/clock_trunks.tcl); delay buffers go ahead of the tap
+  set columns 0
+  for {set column 0} {$column < 8} {incr column} {
+    set net [[ord::get_db_block] findNet ${clock}_regs_$column]
+    if {$net eq "NULL"} continue
+    set pins [tree_sinks $net]
+    if {![llength $pins]} {
+      utl::error FLW 817 "clock balance: no registers below ${clock}_regs_$column"
+    }
+    set top_mean [mean_latency $pins]
+    set probe [lindex $pins 0]
+    set probe_time [mean_latency [list $probe]]
+    set offset [dict map {corner time} $top_mean {
+      expr {$time - [dict get $probe_time $corner] - [dict get $gate_time $corner] + [dict get $source $corner]}
+    }]
+    dict set branches "$clock top $column" [list ${clock}_regs_$column $probe $offset]
+    incr columns
   }
-  set top_mean [mean_latency $pins]
-  set probe [lindex $pins 0]
-  set probe_time [mean_latency [list $probe]]
-  set offset [dict map {corner time} $top_mean {
-    expr {$time - [dict get $probe_time $corner] - [dict get $gate_time $corner] + [dict get $source $corner]}
-  }]
-  dict set branches "$clock top" [list ${clock}_regs $probe $offset]
+  if {!$columns} {
+    utl::error FLW 826 "clock balance: no column taps on $clock"
+  }
 }
 
 # {corner ps} of a branch's register arrival

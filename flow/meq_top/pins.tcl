@@ -39,7 +39,13 @@ proc place_group {names edge layer centre pitch} {
       west {set location [list 0 $position]}
       east {set location [list $::meq_die_w $position]}
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.2} -force_to_die_boundary
+    # a pin is one track wide and runs 0.2 um into the die along its layer
+    if {$edge in {east west}} {
+      set size {0.2 0.024}
+    } else {
+      set size {0.024 0.2}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }

@@ -75,7 +75,8 @@ $(TOP_RESULTS)/3_place.odb:
 # the tree and setup repair with both corners, then hold repair with one
 # corner a session, fast first
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_INSERTION) flow/meq_top/clock_trunks.tcl \
-  flow/meq_top/cts.tcl flow/common/clock_tools.tcl flow/common/clock_latency.tcl flow/common/hold_repair.tcl
+  flow/meq_top/cts.tcl flow/common/clock_tools.tcl flow/common/clock_latency.tcl flow/common/clock_hold.tcl \
+  flow/common/hold_repair.tcl
 	$(TOP_ROUTE) do-4_1_cts
 	$(TOP_ROUTE) run RUN_SCRIPT=flow/common/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=fast \
 	  HOLD_IN=4_1_cts.odb HOLD_OUT=4_2_hold_fast.odb HOLD_SDC=constraints/meq_top.flow.sdc
