@@ -822,18 +822,26 @@ trunk mismatch and a lane's tree balance. SRAM clock pins hang on the
 ``clk_qtr`` register tree. Insertion and skew are measured by the project's
 own script on flat timing of both levels at the slow and the fast corner.
 
-In the top, each gate output of ``meq_clkgen`` drives two branches. The lane
-branch is a binary trunk of three buffer levels in the band above the lane
-row: a BUFx24 over the row's centre, a BUFx12 over the centre of each group of
-four lanes, and a BUFx12 over the centre of each pair, which drives the two
-lanes' pins, so every lane pin sees the same buffers and wire lengths. The
-register branch is a buffer at the gate whose net holds the top's own
-registers, and the tree builder builds only these three nets. Each SRAM's
-clock pin gets a buffer of its own beside it, fed from the input of the
-nearest leaf buffer of the ``clk_qtr`` register tree. Delay buffers then go
-in at the root of each of the six branches until the mean register arrival
-of each, a lane branch counted as its pin arrival plus the lane's own mean
-insertion delay, is nearest to 520 ps at the slow corner.
+In the top, the layout gives the three gates of ``meq_clkgen`` the kit's
+ICGx3 in SLVT (same function as the RTL's ICGx1), and each gate output
+drives, through a buffer beside the gate, two branches. The lane branch is a
+binary trunk of three buffer levels in the band above the lane row: a BUFx24
+over the row's centre, a BUFx12f over the centre of each group of four lanes,
+and a BUFx12f over the centre of each pair, which drives the two lanes' pins,
+so every lane pin sees the same buffers and wire lengths. Gates and trunk
+cells are SLVT, which keeps the lanes' register arrival (pin arrival plus the
+lane's own 228 to 239 ps) under the 520 ps target at the slow corner. The
+register branch is a spine of the same depth to the top's own registers,
+which are split into eight columns, one over each lane: a buffer at the gate,
+a root over the row's centre, a buffer for each half of the row and a tap at
+the centre of each column's registers. The tree builder builds a tree below
+each tap and nothing else; one tree over the whole 600 um band had put leaves
+120 um from their parents. Each SRAM's clock pin gets a buffer of its own
+beside it, fed from the input of the nearest leaf buffer of the ``clk_qtr``
+register tree. Delay buffers then go in ahead of each lane trunk and each
+column tap until the mean register arrival of each branch, a lane branch
+counted as its pin arrival plus the lane's own mean insertion delay, is
+nearest to 520 ps at the slow corner.
 
 The crossing register pairs are the following. In the top each pair sits side
 by side on branches balanced together.

@@ -104,3 +104,24 @@ top-final-picture: $(TOP_RESULTS)/6_final.gds
 	$(TOP) run RUN_SCRIPT=flow/common/layout_picture.tcl RUN_LOG_NAME_STEM=picture_final \
 	  PICTURE_ODB=6_final.odb PICTURE_CSV=$(abspath $(TOP_REPORTS))/picture_final.csv
 	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_REPORTS)/picture_final.csv $(TOP_REPORTS)/top_final.png 1400
+
+# Timing ECO on the routed top (flow/meq_top/eco.tcl), one corner a session,
+# with the parasitics that sign-off extracted for that corner (ECO_SPEF_DIR,
+# a signoff run's parasitics folder). It starts from the routed database kept
+# as 6_1_fill_route.odb, writes 6_1_fill.odb, and the final report and GDS
+# follow again.
+ECO_SPEF_DIR ?= build/signoff/meq_top/parasitics
+ECO_CORNERS ?= fast
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/6_final.gds
+	test -f $(TOP_RESULTS)/6_1_fill_route.odb || cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_route.odb
+	cp $(TOP_RESULTS)/6_1_fill_route.odb $(TOP_RESULTS)/6_1_eco_in.odb
+	for corner in $(ECO_CORNERS); do \
+	  spef=$(abspath $(ECO_SPEF_DIR))/$$(echo $$corner | sed 's/fast/FF/; s/slow/SS/').spef; \
+	  $(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$corner CORNERS=$$corner \
+	    ECO_IN=6_1_eco_in.odb ECO_OUT=6_1_eco_out.odb ECO_SPEF=$$spef ECO_SDC=constraints/meq_top.flow.sdc || exit 1; \
+	  test -f $(TOP_RESULTS)/6_1_eco_out.odb || exit 1; \
+	  mv $(TOP_RESULTS)/6_1_eco_out.odb $(TOP_RESULTS)/6_1_eco_in.odb; \
+	done
+	cp $(TOP_RESULTS)/6_1_eco_in.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ROUTE) do-6_report do-gds

@@ -1,0 +1,97 @@
+# Timing ECO on the routed top, one corner a session (CORNERS names it).
+#
+# Reads ECO_IN from the results folder with the extracted parasitics of that
+# corner (ECO_SPEF), repairs hold (and setup, ECO_SETUP = 1) with the clock
+# cells held, legalizes only the new and resized cells, destroys the wires of
+# every net whose pins changed or moved, routes them again (incremental
+# global route, then detailed route), fills the rows and writes ECO_OUT.
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/common/clock_hold.tcl
+if {[llength $::env(CORNERS)] != 1} {
+  utl::error FLW 951 "eco: one corner a session, CORNERS is '$::env(CORNERS)'"
+}
+set corner $::env(CORNERS)
+load_design $::env(ECO_IN) 6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+if {![file exists $::env(ECO_SPEF)]} {
+  utl::error FLW 952 "eco: no parasitics $::env(ECO_SPEF)"
+}
+read_spef $::env(ECO_SPEF)
+
+proc eco_summary {label} {
+  utl::info FLW 953 [format "eco %s at the %s corner: worst setup %.1f ps, worst hold %.1f ps" $label \
+    $::corner [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+eco_summary before
+
+set block [ord::get_db_block]
+
+# where every cell stands, and its master, before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# only new and resized cells may move: the rest are LOCKED around the
+# legalization and PLACED again after it
+hold_clock_tree 1
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set unlocked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+hold_clock_tree 0
+
+# nets of new, resized or moved cells lose their wires and are routed again
+set touched {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] x y master
+    lassign [$inst getLocation] nx ny
+    if {$x == $nx && $y == $ny && $master eq [[$inst getMaster] getName]} continue
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 954 "eco: $added cells added, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -save_guide_updates -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
