@@ -239,6 +239,89 @@ def record_case(directory, case, seed, rows, decimation, release_a):
                              [int(v) for v in recorder.banks[bank, output]], 16)
 
 
+def record_host_case(directory, case, seed, rows, gap_fraction):
+    """Host writes to the bank being recorded while groups arrive with gaps.
+
+    Once the recorder reaches address 64 of a bank, the host writes words below 64 of it, which
+    the recorder has passed and does not write again (no release, so the recorder stops
+    with an overflow when the other bank fills). Each write must wait for an edge at which
+    the bank is neither written nor about to take a pending group, so every written word
+    must read back after recording."""
+    host_addresses = (3, 4, 21, 38, 39, 50, 62, 63)
+    recorded_words = (0, 2, 63, 64, 65, 127, 200, 255)
+    build = scenario.build(seed=seed, count=rows, mu_shift=0, switch=512)
+    build.error_config.adapt_en = 0
+    rng = np.random.default_rng(seed + 100)
+    valid = rng.random(rows) >= gap_fraction
+    result = engine.TopModel(build.lane_configs, build.error_config,
+                             accumulators=build.preset << 12).run(valid, build.playback)
+
+    groups = storage.record_groups(result.eq)
+    assert len(groups) >= 512 + 16
+    recorder = storage.Recorder(0)
+    for g in range(len(groups)):
+        recorder.take(groups[g])
+    assert recorder.overflow
+
+    # output o of each bank takes host_addresses[o::4]
+    host_words = {}
+    for bank in range(2):
+        for index, address in enumerate(host_addresses):
+            output = index % 4
+            high, low = (int(v) for v in rng.integers(0, 1 << 32, size=2))
+            host_words[(bank, output, address)] = (high << 32) | low
+    image = recorder.banks.copy()
+    for (bank, output, address), word in host_words.items():
+        image[bank, output, address] = word
+
+    script = caseio.TopScript()
+    configure_lanes(script, build.lane_configs)
+    configure_error(script, build.error_config)
+    write_words(script, PRESET_WINDOW, 0, storage.set_words(build.preset))
+    load_preset(script, 0)
+    script.write(REC_DECIM, 0)
+    script.write(REC_CTRL, 3)
+    script.wait(SETTLE_CYCLES)
+    script.play()
+    for bank in range(2):
+        # address bit 6 set in this bank: the recorder is at 64 to 127
+        script.poll(REC_STATUS, 0x4000 | (bank << 3), 0x4008)
+        for (word_bank, output, address), word in host_words.items():
+            if word_bank == bank:
+                write_words(script, record_window(bank, output), address, [word])
+    script.wait_end(DRAIN_CYCLES)
+
+    status = recorder.status()
+    script.read(REC_STATUS, status, 0x17)
+    script.read(IRQ_STATUS, 0x7, 0x7)
+    for bank in range(2):
+        for output in range(4):
+            window = record_window(bank, output)
+            addresses = sorted(set(recorded_words) | {a for b, o, a in host_words
+                                                    if b == bank and o == output})
+            for address in addresses:
+                read_words(script, window, address, [int(image[bank, output, address])])
+    script.end()
+
+    description = [
+        f"case {case}: recorder on the scenario playback (adaptation off), {rows} rows, "
+        f"{int(valid.sum())} valid samples ({gap_fraction:.0%} gaps), seed {seed}",
+        f"REC_DECIM 0; complete groups {len(groups)}; groups written {recorder.written}, "
+        "then an overflow (no release)",
+        "once REC_STATUS shows address 64 to 127 of a bank, the host writes words "
+        f"{list(host_addresses)} of that bank as two 32-bit halves, output o taking the "
+        "addresses at positions o and o + 4 of the list",
+        f"REC_STATUS expected {status:#06x} under mask 0x17; IRQ_STATUS[2:0] expected 0x7",
+        f"words read back from each record SRAM: the host's and {list(recorded_words)}; "
+        "full final images, host words included, in rec_a<o>.img.hex and rec_b<o>.img.hex",
+    ]
+    save_top(directory, case, script, valid, build.playback, result.eq, description)
+    for bank, name in ((0, "a"), (1, "b")):
+        for output in range(4):
+            caseio.write_hex(directory, f"rec_{name}{output}.img.hex", case,
+                             [int(v) for v in image[bank, output]], 16)
+
+
 def impulse_case(directory, case):
     """Single nonzero samples on lane 0 over a zero background.
 
@@ -897,6 +980,7 @@ CASES = {
     "record": lambda d, c: record_case(d, c, seed=13, rows=5200, decimation=1, release_a=True),
     "record_overflow": lambda d, c: record_case(d, c, seed=14, rows=2400, decimation=0,
                                                 release_a=False),
+    "record_host": lambda d, c: record_host_case(d, c, seed=15, rows=4800, gap_fraction=0.5),
     "presets": presets_case,
     "error_rails": lambda d, c: error_rails_case(d, c, mode=MODE_DD),
     "error_rails_cma": lambda d, c: error_rails_case(d, c, mode=MODE_CMA),

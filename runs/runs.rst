@@ -18,9 +18,15 @@ top_place_2   top      2      3_place     -290.7    -79041  +40.4     1,158  n/a
 top_place_3   top      2      3_place     -192.3    n/a     +40.6     6,294  n/a       n/a
 top_place_4   top      2      3_place     n/a       n/a     n/a       7,960  n/a       n/a
 top_cts_1     top      2      4_cts       -227.4    -9,763  -487.9    n/a    n/a       n/a
+top_place_5   top      2      3_place     -2.6      -2.6    +40.6     0      n/a       87,930
+top_cts_2     top      2      4_cts       -77.3     -5,931  +14.7     n/a    n/a       n/a
+top_cts_3     top      2      4_cts       -4.2      n/a     +13.1     0      n/a       n/a
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
-worse of SS and FF. The clock-tree run's figures are the repair's own, with
-estimated parasitics, and the step was stopped before it wrote its database. The top's overflow is from a global route of its placed
+worse of SS and FF. The clock-tree runs' figures are the repair's own, with
+estimated parasitics; top_cts_1 was stopped before it wrote its database,
+top_cts_2 and top_cts_3 give setup at the slow corner alone (top_cts_2 from
+the slow hold session, top_cts_3 from a session of its own) and hold after
+the one-corner hold repair; top_cts_3's overflow is its global route's. The top's overflow is from a global route of its placed
 database; its area includes the lanes and SRAMs.

@@ -1,7 +1,8 @@
 # Timing ECO on the routed top, one corner a session (CORNERS names it).
 #
 # Reads ECO_IN from the results folder with the extracted parasitics of that
-# corner (ECO_SPEF), repairs hold (and setup, ECO_SETUP = 1) with the clock
+# corner (ECO_SPEF), puts repeaters on wires longer than ECO_MAX_WIRE um (if
+# set), repairs hold (and setup, ECO_SETUP = 1) with the clock
 # cells held, legalizes only the new and resized cells, destroys the wires of
 # every net whose pins changed or moved, routes them again (incremental
 # global route, then detailed route), fills the rows and writes ECO_OUT.
@@ -40,6 +41,10 @@ global_route -start_incremental
 # only new and resized cells may move: the rest are LOCKED around the
 # legalization and PLACED again after it
 hold_clock_tree 1
+# long wires, such as the scan ports' to distant lanes, get repeaters first
+if {[info exists ::env(ECO_MAX_WIRE)] && $::env(ECO_MAX_WIRE) > 0} {
+  repair_design -max_wire_length $::env(ECO_MAX_WIRE) -slew_margin $::env(SLEW_MARGIN) -verbose
+}
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose
 }
