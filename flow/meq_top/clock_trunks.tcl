@@ -4,7 +4,7 @@
 # and u_cg_qtr) drive the whole top. Each gate's output is split here into:
 #   - a buffer beside the gate that drives both branches below;
 #   - a trunk to the eight lanes' clock pins: a binary tree of BUFx12 along
-#     the band above the lane row, with its root over the row's centre, so
+#     the band above the lane row's pin strip, with its root over the row's centre, so
 #     that every lane pin sits behind three buffers and equal wire lengths;
 #   - a spine from a buffer at the gate (CLOCK_regs) to a tap in each of
 #     eight columns of the top's own registers (CLOCK_regs_0 to _7): the tree
@@ -16,11 +16,12 @@
 
 set_wire_rc -clock -layer M5
 
+source flow/meq_top/outline.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# The gates and trunks are in SLVT: at the slow corner that brings the lane
-# pins from 360 to 200 ps (a probe on the tree of runs/top_cts_1), so that
-# the lanes' registers, 228 to 239 ps further on, meet the 520 ps target.
+# The gates and trunks are in SLVT: at the slow corner the lanes' register
+# arrival came down from 538.5 to 485.9 ps (clk_core, runs/top_cts_2), under
+# the 520 ps target, with the lanes' own 228 to 239 ps included.
 set gate_cell ICGx3_ASAP7_75t_SL
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set root_cell BUFx24_ASAP7_75t_SL
@@ -124,7 +125,7 @@ dict for {clock gate} $gates {
 
   # trunk: root over the row's centre, then the centres of four lanes, then
   # of two; each level a little higher in the band for each clock
-  set y [expr {$lane_top + 1.5 + 2.0 * $index}]
+  set y [expr {$lane_top + $meq_outline::pin_strip + 0.8 + 1.6 * $index}]
   set mean [expr {([dict get $pin_x 3] + [dict get $pin_x 4]) / 2}]
   set root_net [place_clock_buffer $root_cell ${clock}_trunk $mean $y $branch_net]
   foreach group {0 1} {
@@ -161,7 +162,7 @@ dict for {clock gate} $gates {
     set column [expr {min(7, max(0, $column))}]
     dict lappend columns $column [list $iterm $x $y_sink]
   }
-  set spine_y [expr {$lane_top + 7.5 + 2.0 * $index}]
+  set spine_y [expr {$lane_top + $meq_outline::pin_strip + 5.6 + 1.6 * $index}]
   set spine_net [place_clock_buffer $root_cell ${clock}_spine $mean $spine_y $regs_net]
   set taps 0
   foreach half {0 1} {

@@ -57,6 +57,11 @@ for {set index 0} {$index < 7} {incr index} {
   create_blockage -region [list $x0 $lane_y $x1 $lane_top]
 }
 
+# the lanes' pin strip along the band's south side: a hard placement
+# blockage across the die, so that the tap script removes its rows and the
+# grid's trim (flow/meq_top/pdn_trim.tcl) finds it
+create_blockage -region [list 0 $lane_top $die_w [expr {$lane_top + $meq_outline::pin_strip}]]
+
 # SRAMs by role
 set srams [dict create]
 foreach inst [insts_of_master fakeram_256x64] {

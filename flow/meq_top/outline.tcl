@@ -17,6 +17,10 @@ namespace eval meq_outline {
   # running east and west along the die have the band and this channel along
   # the north edge, above the SRAM row, to themselves.
   variable north_channel 10.8
+  # Each lane has 334 signal pins on M5 along its top edge, 0.144 um apart.
+  # A strip of this height above the lanes holds no row and no supply metal
+  # on M5 and M6, so that every pin can leave the lane (runs/top_route_1).
+  variable pin_strip 2.16
 }
 
 proc meq_outline::snap {value grid} {

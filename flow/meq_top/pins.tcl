@@ -1,5 +1,6 @@
 # Top pins: playback under each lane, aligned with the lane's own pins;
-# output east, AXI and resets west, scan and clocks at the north centre.
+# output east, AXI and resets west, clocks at the north centre, each lane's
+# scan ports over that lane.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -85,22 +86,29 @@ set west_pitch 0.288
 place_group $west_ports west M4 [expr {$sram_bottom - 1.0 - [llength $west_ports] * $west_pitch / 2.0}] \
   $west_pitch
 
-# clocks at the north centre; scan mode and enable beside them, then each
-# lane's chains on its own side of the centre, the top's chains at the east
+# clocks at the north centre with scan mode and enable beside them; each
+# lane's scan ports at the north edge over that lane, so that a chain's wire
+# to its lane crosses the SRAM row and the band but not the die (from the
+# centre, the wires to lanes 0 and 7 ran 300 um and missed the functional
+# budget, runs/top_route_1); the top's own chains just east of the centre
 set centre [expr {$die_w / 2.0}]
 set scan_pitch 0.432
 place_group {scan_mode scan_clk clk_core div_sync scan_en} north M5 $centre $scan_pitch
-set scan_west {}
-set scan_east {}
-for {set chain 0} {$chain < 36} {incr chain} {
-  if {$chain < 16} {
-    lappend scan_west "scan_in\[$chain\]" "scan_out\[$chain\]"
-  } else {
-    lappend scan_east "scan_in\[$chain\]" "scan_out\[$chain\]"
+dict for {lane inst} $lanes {
+  set box [$inst getBBox]
+  set lane_centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set names {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set chain [expr {4 * $lane + $bit}]
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
+  place_group $names north M5 $lane_centre $scan_pitch
 }
-place_group $scan_west north M5 [expr {$centre - (3 + [llength $scan_west] / 2.0) * $scan_pitch}] $scan_pitch
-place_group $scan_east north M5 [expr {$centre + (3 + [llength $scan_east] / 2.0) * $scan_pitch}] $scan_pitch
+set top_chains {}
+for {set chain 32} {$chain < 36} {incr chain} {
+  lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_group $top_chains north M5 [expr {$centre + 6.0}] $scan_pitch
 
 # every port must have a place
 set unplaced {}
