@@ -15,40 +15,41 @@ the lane partition `meq_lane` placed in a row in the top `meq_top`.
 The picture shows the routed `meq_lane` (run `runs/lane_route_3`), cells coloured by unit:
 capture and NCO at the south edge, the crossover FIR, the MIMO products and the adaptation
 towards the north edge, where the partial sums leave. The placed top with its eight lanes
-and ten SRAMs is in `runs/top_place_2/top_place.png`.
+and ten SRAMs is in `runs/top_place_5/top_place.png`.
 
 **Status: the lane is signed off; the top is not.** The lane partition passes a whole
-`signoff` run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_2`). The top is placed on the
-routed lane's views; its clock-tree step ran but was not finished, and it is not routed,
-so no whole sign-off run of the top exists yet (see Open items). The RTL is not frozen:
-the top's placement shows two long `clk_qtr` paths that need RTL changes, one of which
-is made.
+`signoff` run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_2`). The top is placed without
+routing overflow and its clock trees are built and balanced (`runs/top_place_5`,
+`runs/top_cts_3`), but its detailed routing stalls at 284 violations where the power
+grid's M5 straps meet the lanes' pin rows (`runs/top_route_1`). The floorplan that removes
+that cause (commit `896f4c2`) has run through the floorplan stage only. No whole sign-off
+run of the top exists yet, and the RTL is not frozen (see Open items).
 
 ## Targets and results
 
 Lane figures come from the RTL of commit `0cf4e83` (the lane's RTL has not changed since)
-and the flow of `69749aa`; top figures from the RTL of `69749aa` and the flow of
-`7ab8158` to `8354ebc`, as each run record says. Figures of the flow's own timing are not
-sign-off figures.
+and the flow of `69749aa`; top figures from the RTL of `2d52b17` and the flow of `456b286`
+to `aacde8b`, as each run record says. Figures of the flow's own timing are not sign-off
+figures.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lane sign-off | `SIGNOFF PASS` in both modes | PASS, 26 checks | `runs/signoff_lane_2` |
 | Lane timing | 1.0 GHz at SS (0.63 V, 100 C), hold at SS and FF | sign-off: setup +39.7 ps, hold +11.7 ps | `runs/signoff_lane_2` |
-| Top timing | as the lane | not met at placement (ideal clocks): `clk_half` to `clk_qtr` -290.7 ps, `clk_core` to `clk_qtr` -169.6 ps | `runs/top_place_2` |
+| Top timing | as the lane | flow's estimate after the clock tree (SS alone): setup -4.2 ps, hold +13.1 ps (FF), +26.6 ps (SS); at global route the scan ports into lanes 0 and 7 miss by up to 61.8 ps; not signed off | `runs/top_cts_3`, `runs/top_route_1` |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | top bench `+test=workload` (sign-off bench check) |
 | Adaptation loop | at most 10 `clk_qtr` cycles (40 `clk_core`) | 29 `clk_core` cycles by design; 30 measured at the ports | `doc/plan.rst`, Adaptation loop; top bench `+test=workload` |
 | Lane cells | about 27,000 placed | 41,701 at NTAPS 2 (53,900 synthesized at NTAPS 3, so 2 is nearest) | `runs/lane_route_3`, `runs/lane_place_1` |
-| Top cells | about 15,000 placed, at most 30,000 | 26,193 synthesized, 28,678 placed; the clock-tree step's hold repair added 3,727 buffers | `runs/top_place_2`, `runs/top_cts_1` |
+| Top cells | about 15,000 placed, at most 30,000 | 26,228 synthesized, 28,236 placed; the clock-tree step adds 134 balance buffers and 2,448 hold buffers | `runs/top_place_5`, `runs/top_cts_3` |
 | Lane floorplan | 58%, twice as tall as wide, M1-M6 | 58.6% routed (58.2% without taps); 69.39 x 138.78 um; signals on M2-M6 | `scripts/measure.tcl` on `runs/lane_route_3` |
-| Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 199.3 um | `runs/top_place_2` |
-| SLVT share | at most 35% of cells | lane 28.6%, top 24.2% at placement | `runs/lane_route_3`, `runs/top_place_2` |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top branches balanced at 564 to 579 ps mean (SS, estimated parasitics), `clk_core` top registers up to 664 ps | `runs/lane_route_3`, `runs/top_cts_1` |
+| Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 210.1 um; global route without overflow | `runs/top_place_5`, `runs/top_route_1` |
+| SLVT share | at most 35% of cells | lane 28.6%, top 23.5% at placement | `runs/lane_route_3`, `runs/top_place_5` |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top: 23 branches balanced at 509.5 to 528.7 ps (SS, estimated parasitics), top registers up to 536.8 ps (`clk_core`), 514.8 ps (`clk_half`), 520.4 ps (`clk_qtr`); flat figures open | `runs/lane_route_3`, `runs/top_cts_3` |
 | Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); flat figures open | `runs/lane_route_3` |
 | Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes sign-off's IR check; top open | `runs/signoff_lane_2` |
-| Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; top: chains of 865, 865, 273, 737 stitched, not flushed | `scripts/scan_flush.py`, `runs/top_place_2` |
+| Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; top: 2,749 scan flip-flops stitched in four chains, not flushed | `scripts/scan_flush.py`, `runs/top_place_5` |
 | Reset | no control output unknown after reset | four-state simulation passes at both levels (RTL) | `scripts/reset_sim.sh` |
-| Verification | 90% lines and branches, mutants 26/30 and 14/20 | lane passes; top 99.6% lines, 99.7% branches, mutants 26/30 and 18/20 | sign-off coverage and mutants checks |
+| Verification | 90% lines and branches, mutants 26/30 and 14/20 | lane passes; top 99.6% lines, 99.7% branches, mutants 26/30 and 18/20 (RTL of `2d52b17`, bench of `0b4e614`) | sign-off coverage and mutants checks |
 
 ## Repository
 
@@ -77,6 +78,7 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks at both levels, the four-state reset simulations, the lane through placement with its floorplan check, scan flush and measurements, and the early constraint checks of both levels |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-place-timing`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-route-report`, `lane-abstract` | the lane flow by stage, its timing report (which also writes the insertion delays the top balances against) and its views for the top |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-place-timing`, `top-check-floorplan`, `top-congestion`, `top-bumps`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow by stage and its checks |
+| `make top-eco` | timing ECO on the routed top, one corner a session, with sign-off's extracted parasitics (`flow/meq_top/eco.tcl`; written, not yet run) |
 | `make scan-flush-lane`, `scan-flush-top`, `reset-sim` | scan shift through every chain of the final netlists, four-state reset simulation |
 | `make flat-lane`, `flat-top`, `lane-measure`, `top-measure` | flat timing and the hand-off clock table, utilization, SLVT share and channels |
 | `signoff run signoff/meq_lane.toml`, `signoff run signoff/meq_top.toml` | the whole sign-off of each level |
@@ -90,32 +92,32 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 `signoff/pending` lists every sign-off item of the top that is not met, with its reason.
 In short:
 
-- The top is not routed, so it has no GDS, no whole sign-off run in either mode, no flat
+- The top is not routed clean, so it has no whole sign-off run in either mode, no flat
   timing of both levels and no hand-off clock table (`make flat-top` is written and was
-  run only on the lane alone). Its clock-tree step (`runs/top_cts_1`) balanced the six
-  branches within 16 ps of each other at 568 ps (SS), above the plan's 520 ps, with
-  `clk_core` top registers up to 664 ps against the 600 ps limit; its hold repair added
-  3,727 buffers and left a scan path that crosses from the clock generator's enable flop
-  (clocked ahead of the gate) into the gated tree without a lockup latch. Timed with the
-  fast corner alone, 958 endpoints still miss hold, most inside one clock, since the tree
-  builder's `clk_core` register tree spreads by about 145 ps at the fast corner.
-- Two top paths need RTL changes (`runs/top_place_2`): the bridge's window select reached
-  the SRAM write data through the ten-stage read chain within one `clk_half` to `clk_qtr`
-  step (-290.7 ps at placement), and `u_combine/hold_pending` reaches the SRAM enables
-  through the recorder's free flag within one `clk_core` cycle (-169.6 ps). The first is
-  made in commit `fe1c2ec` (the select is held in a `clk_qtr` register from the
-  start of the access; benches, coverage and mutants rerun) but not yet laid out; the
-  second needs the free flag a cycle earlier, without blocking the host while a group
-  never completes, and is not made. Until it is, the RTL is not frozen.
-- Global routing of the top's placement overflows by 1,158, over the record SRAM pairs,
-  where only M6 runs east and west. Spreading the pairs along the row (6,294,
-  `runs/top_place_3`) or splitting them between the two ends (7,960, `runs/top_place_4`)
-  was worse.
-- The top's cell count, 28,678 at placement, leaves 1,322 cells below the ceiling of
-  30,000 for the clock tree and repair; the hold repair of `runs/top_cts_1` alone would
-  exceed it. The error unit shares its multipliers on `clk_core` (12,161 cells in place of
-  16,097); the lane (41,701 against the planned 27,000) and the top (against 15,000)
-  stay above the plan's estimates with NTAPS at its smallest legal value.
+  run only on the lane alone). Detailed routing (`runs/top_route_1`) stalled at 284
+  violations: 243 where the band's M5 supply straps (a pair every 5.4 um) run down to the
+  lanes' top edge, whose 334 signal pins per lane stand on M5 0.144 um apart, and 30
+  where the M4 pins of the west and east edges meet the supply via stacks of the grid's
+  first and last M5 straps. Commit `896f4c2` keeps a 2.16 um strip above the lanes free of
+  rows and of M5/M6 supply metal (`flow/meq_top/pdn_trim.tcl`), moves the first M5 strap
+  2.7 um from the edges, and puts each lane's scan ports over that lane; it ran through the
+  floorplan stage only (floorplan check passes), and the top is to be placed, routed and
+  signed off again on it.
+- Timing at global route (`runs/top_route_1`, estimated parasitics, SS): the scan ports,
+  placed at the north centre, reach lanes 0 and 7 over 300 um of unbuffered wire (-61.8 ps
+  against the functional budget), and `u_regs` (`clk_half`) into `u_combine` (`clk_core`)
+  misses by up to 22.2 ps. The first is addressed by the new pin places; the second is to be
+  read on the routed top. `make top-eco` (hold and setup ECO, one corner a session) is
+  written and not yet run.
+- The RTL is not frozen. The pending-flag path to the SRAM enables is mended (commit
+  `2d52b17`, -2.6 ps at placement with ideal clocks against -169.6 ps before); the freeze
+  waits for a routed top whose timing asks no further RTL change.
+- The top's cell count is 28,236 at placement; the clock-tree step's 134 balance buffers
+  and 2,448 hold buffers take it past the ceiling of 30,000 own placed cells (the
+  sign-off size check reads the synthesized netlist, 26,228 cells against 45,000). The
+  error unit shares its multipliers on `clk_core` (12,161 cells in place of 16,097); the
+  lane (41,701 against the planned 27,000) and the top (against 15,000) stay above the
+  plan's estimates with NTAPS at its smallest legal value.
 - The top's scan flush (`make scan-flush-top`) and the top's static IR drop need the
   top's final netlist and database.
 - Weaknesses of the project's own checks: the reset simulation recognises control
@@ -129,4 +131,8 @@ In short:
   stuck at 1, which only reloads equal values, and a FIR valid bit's reset, which the
   stage before clears one edge into any reset of the specified length; of the 20 in
   control logic, that reset again and the snapshot copy's reset value, which the tap
-  manager overwrites before it reads the copy.
+  manager overwrites before it reads the copy. The bench's `record_host` case checks what
+  the host's writes into the recording bank leave in the SRAMs, not the edge at which the
+  bridge starts each access: a claim flag that holds the host back more than needed
+  would pass it, and how many of its writes meet a pending group depends on the script's
+  timing (12 of 32 halves in bank B under the mutant that it was written for).
