@@ -36,6 +36,10 @@ The cure is in the power grid and the floorplan, not the router: keep the
 band's M5 straps and their via stacks out of a strip above the lanes' pin
 row, and move the grid's first and last M5 straps away from the die's west
 and east edges. Both change the floorplan stage, so the top is placed again.
-A second detailed route, stopped after six iterations
-(``DETAILED_ROUTE_END_ITERATION=6``), gives a routed database with these
-violations for the sign-off run of the top.
+A second detailed route from the same global route, with the router's
+iterations capped (``make top-route DETAILED_ROUTE_END_ITERATION=6``), took
+the same course (11,608, 1,693, 1,145, 339, 304, 299, 293) and wrote a routed
+database with 293 violations (``drc_final_summary.txt``: 248 at the lanes' top
+edge, 34 at the west and east edges, 11 elsewhere, all but six with a supply
+net among their sources), which the top's first sign-off run and flat timing
+read.
