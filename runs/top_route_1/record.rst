@@ -40,6 +40,6 @@ A second detailed route from the same global route, with the router's
 iterations capped (``make top-route DETAILED_ROUTE_END_ITERATION=6``), took
 the same course (11,608, 1,693, 1,145, 339, 304, 299, 293) and wrote a routed
 database with 293 violations (``drc_final_summary.txt``: 248 at the lanes' top
-edge, 34 at the west and east edges, 11 elsewhere, all but six with a supply
-net among their sources), which the top's first sign-off run and flat timing
+edge, 34 at the west and east edges, 11 elsewhere; 220 with a supply
+net among their sources, 73 between signals beside them), which the top's first sign-off run and flat timing
 read.
