@@ -31,6 +31,9 @@ export LANE_FAST_LIB ?= $(LANE_RESULTS)/meq_lane_fast.lib
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(LANE_LEF)
+# the routed lane's layout, merged into the top's GDS
+export LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_SLOW_LIB)
 
 # later stages time both corners; the SRAM has a typical view only

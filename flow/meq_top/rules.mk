@@ -8,7 +8,8 @@ TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
 # TOP_LANE_ABSTRACT names another folder of lane views.
 TOP_LANE_ABSTRACT ?= $(LANE_RESULTS)
 TOP_LANE = $(TOP_WORK)/lane
-TOP_LANE_FILES = $(TOP_LANE)/meq_lane.lef $(TOP_LANE)/meq_lane_slow.lib $(TOP_LANE)/meq_lane_fast.lib
+TOP_LANE_FILES = $(TOP_LANE)/meq_lane.lef $(TOP_LANE)/meq_lane_slow.lib $(TOP_LANE)/meq_lane_fast.lib \
+  $(TOP_LANE)/6_final.gds
 
 $(TOP_LANE)/%: $(TOP_LANE_ABSTRACT)/%
 	mkdir -p $(TOP_LANE)
@@ -19,7 +20,7 @@ $(TOP_LANE)/%: $(TOP_LANE_ABSTRACT)/%
 TOP_LANE_INSERTION = $(TOP_LANE)/meq_lane_slow.insertion $(TOP_LANE)/meq_lane_fast.insertion
 
 TOP = $(ORFS) DESIGN_CONFIG=flow/meq_top/config.mk WORK_HOME=$(TOP_WORK) LANE_LEF=$(TOP_LANE)/meq_lane.lef \
-  LANE_SLOW_LIB=$(TOP_LANE)/meq_lane_slow.lib LANE_FAST_LIB=$(TOP_LANE)/meq_lane_fast.lib \
+  LANE_SLOW_LIB=$(TOP_LANE)/meq_lane_slow.lib LANE_FAST_LIB=$(TOP_LANE)/meq_lane_fast.lib LANE_GDS=$(TOP_LANE)/6_final.gds \
   LANE_INSERTION_SLOW=$(abspath $(TOP_LANE))/meq_lane_slow.insertion \
   LANE_INSERTION_FAST=$(abspath $(TOP_LANE))/meq_lane_fast.insertion
 
