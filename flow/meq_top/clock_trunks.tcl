@@ -31,7 +31,8 @@ proc ::um_of {value} {
 }
 
 # a clock buffer of master cell_name at x y (um), from net input_net to a new
-# net of the buffer's name
+# net called name; the buffer is name_buf, since a netlist cannot give a net
+# and an instance one name
 proc ::place_clock_buffer {cell_name name x y input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -39,7 +40,7 @@ proc ::place_clock_buffer {cell_name name x y input_net} {
   if {$master eq "NULL"} {
     utl::error FLW 801 "clock trunk: no master $cell_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buf]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]

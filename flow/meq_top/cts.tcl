@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
     }
   }
   set name "[string map {/ _ . _} [$inst getName]]_clk"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buf]
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -202,7 +202,7 @@ foreach clock $clocks {
     expr {$time - [dict get $probe_time $corner] + [dict get $lane_insertion $clock $corner] \
       - [dict get $gate_time $corner] + [dict get $source $corner]}
   }]
-  dict set branches "$clock lanes" [list ${clock}_trunk $probe $offset]
+  dict set branches "$clock lanes" [list ${clock}_trunk_buf $probe $offset]
 
   # the top's registers, a branch for each column tap of the spine
   # (flow/meq_top/clock_trunks.tcl); delay buffers go ahead of the tap
@@ -220,7 +220,7 @@ foreach clock $clocks {
     set offset [dict map {corner time} $top_mean {
       expr {$time - [dict get $probe_time $corner] - [dict get $gate_time $corner] + [dict get $source $corner]}
     }]
-    dict set branches "$clock top $column" [list ${clock}_regs_$column $probe $offset]
+    dict set branches "$clock top $column" [list ${clock}_regs_${column}_buf $probe $offset]
     incr columns
   }
   if {!$columns} {
