@@ -62,3 +62,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added after synthesis; scan_en is 0 in the functional mode"
+
+# The host's responses are OKAY (0b00) or SLVERR (0b10), so their low bit is
+# always 0, and registers and SRAM halves are 32-bit words, so the two low
+# address bits select nothing (doc/interface.rst, host interface).
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY (0b00) or SLVERR (0b10): the low bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register and SRAM half is a 32-bit word: the two low address bits select nothing"
+
+# the three reset pins pass each through its own synchronizer (u_rst_*)
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
+to = ["u_rst_core.meta_q", "u_rst_half.meta_q", "u_rst_qtr.meta_q"]
+modes = ["func"]
+reason = "each domain's reset pin is asserted asynchronously and released through its two-stage synchronizer"
+
+# bits 26 to 31 of a lane's configuration read data are constant 0 (the lane's
+# own sign-off lists them as constant outputs), so its view gives them no arc
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.cfg_rdata"]
+to = ["u_axil.axi_rdata"]
+reason = "bits 26 to 31 of every lane's cfg_rdata are tied to 0: no lane configuration register is wider than 26 bits"
