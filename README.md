@@ -19,11 +19,14 @@ and ten SRAMs is in `runs/top_place_5/top_place.png`.
 
 **Status: the lane is signed off; the top is not.** The lane partition passes a whole
 `signoff` run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_2`). The top is placed without
-routing overflow and its clock trees are built and balanced (`runs/top_place_5`,
-`runs/top_cts_3`), but its detailed routing stalls at 284 violations where the power
-grid's M5 straps meet the lanes' pin rows (`runs/top_route_1`). The floorplan that removes
-that cause (commit `896f4c2`) has run through the floorplan stage only. No whole sign-off
-run of the top exists yet, and the RTL is not frozen (see Open items).
+routing overflow, its clock trees are built and balanced, and it is routed with GDS, but
+its detailed routing leaves 293 violations where the power grid's M5 straps meet the
+lanes' pin rows and the edge pins (`runs/top_route_1`). Its first sign-off run
+(`runs/signoff_top_1`, all groups but bench, coverage, mutants, gatesim, drc and lvs, which
+were run apart or left out) fails on routing, setup and hold slack and clock slew; IR drop,
+power, equivalence, placement, grid and the constraint checks pass. The floorplan that
+removes the routing causes (commit `896f4c2`) has run through the floorplan stage only. The
+RTL is not frozen (see Open items).
 
 ## Targets and results
 
@@ -36,17 +39,17 @@ figures.
 |---|---|---|---|
 | Lane sign-off | `SIGNOFF PASS` in both modes | PASS, 26 checks | `runs/signoff_lane_2` |
 | Lane timing | 1.0 GHz at SS (0.63 V, 100 C), hold at SS and FF | sign-off: setup +39.7 ps, hold +11.7 ps | `runs/signoff_lane_2` |
-| Top timing | as the lane | flow's estimate after the clock tree (SS alone): setup -4.2 ps, hold +13.1 ps (FF), +26.6 ps (SS); at global route the scan ports into lanes 0 and 7 miss by up to 61.8 ps; not signed off | `runs/top_cts_3`, `runs/top_route_1` |
+| Top timing | as the lane | sign-off on the routed top: setup -121.3 ps (SS, the scan ports' 300 um wires into lanes 0 and 7; +11.6 ps at FF), hold -49.4 ps (FF, 303 endpoints); shift mode meets setup | `runs/signoff_top_1` |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | top bench `+test=workload` (sign-off bench check) |
 | Adaptation loop | at most 10 `clk_qtr` cycles (40 `clk_core`) | 29 `clk_core` cycles by design; 30 measured at the ports | `doc/plan.rst`, Adaptation loop; top bench `+test=workload` |
 | Lane cells | about 27,000 placed | 41,701 at NTAPS 2 (53,900 synthesized at NTAPS 3, so 2 is nearest) | `runs/lane_route_3`, `runs/lane_place_1` |
-| Top cells | about 15,000 placed, at most 30,000 | 26,228 synthesized, 28,236 placed; the clock-tree step adds 134 balance buffers and 2,448 hold buffers | `runs/top_place_5`, `runs/top_cts_3` |
+| Top cells | about 15,000 placed, at most 30,000 | 26,210 synthesized (sign-off), 28,236 at placement, 31,561 routed (134 balance and 2,448 hold buffers from the clock-tree step) | `runs/top_place_5`, `runs/top_cts_3`, `runs/signoff_top_1` |
 | Lane floorplan | 58%, twice as tall as wide, M1-M6 | 58.6% routed (58.2% without taps); 69.39 x 138.78 um; signals on M2-M6 | `scripts/measure.tcl` on `runs/lane_route_3` |
 | Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 210.1 um; global route without overflow | `runs/top_place_5`, `runs/top_route_1` |
 | SLVT share | at most 35% of cells | lane 28.6%, top 23.5% at placement | `runs/lane_route_3`, `runs/top_place_5` |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top: 23 branches balanced at 509.5 to 528.7 ps (SS, estimated parasitics), top registers up to 536.8 ps (`clk_core`), 514.8 ps (`clk_half`), 520.4 ps (`clk_qtr`); flat figures open | `runs/lane_route_3`, `runs/top_cts_3` |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top branches balanced at 509.5 to 528.7 ps in the clock-tree step's estimate, but the routed top's registers arrive at 602.5 ps (`clk_core`), 549.3 ps (`clk_half`) and 591.6 ps (`clk_qtr`) mean at SS; flat figures open | `runs/lane_route_3`, `runs/top_cts_3`, `runs/signoff_top_1` |
 | Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); flat figures open | `runs/lane_route_3` |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes sign-off's IR check; top open | `runs/signoff_lane_2` |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes sign-off's IR check; top 1.32% (9.3 mV), passes | `runs/signoff_lane_2`, `runs/signoff_top_1` |
 | Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; top: 2,749 scan flip-flops stitched in four chains, not flushed | `scripts/scan_flush.py`, `runs/top_place_5` |
 | Reset | no control output unknown after reset | four-state simulation passes at both levels (RTL) | `scripts/reset_sim.sh` |
 | Verification | 90% lines and branches, mutants 26/30 and 14/20 | lane passes; top 99.6% lines, 99.7% branches, mutants 26/30 and 18/20 (RTL of `2d52b17`, bench of `0b4e614`) | sign-off coverage and mutants checks |
@@ -92,23 +95,27 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 `signoff/pending` lists every sign-off item of the top that is not met, with its reason.
 In short:
 
-- The top is not routed clean, so it has no whole sign-off run in either mode, no flat
-  timing of both levels and no hand-off clock table (`make flat-top` is written and was
-  run only on the lane alone). Detailed routing (`runs/top_route_1`) stalled at 284
-  violations: 243 where the band's M5 supply straps (a pair every 5.4 um) run down to the
-  lanes' top edge, whose 334 signal pins per lane stand on M5 0.144 um apart, and 30
-  where the M4 pins of the west and east edges meet the supply via stacks of the grid's
-  first and last M5 straps. Commit `896f4c2` keeps a 2.16 um strip above the lanes free of
-  rows and of M5/M6 supply metal (`flow/meq_top/pdn_trim.tcl`), moves the first M5 strap
-  2.7 um from the edges, and puts each lane's scan ports over that lane; it ran through the
-  floorplan stage only (floorplan check passes), and the top is to be placed, routed and
-  signed off again on it.
-- Timing at global route (`runs/top_route_1`, estimated parasitics, SS): the scan ports,
-  placed at the north centre, reach lanes 0 and 7 over 300 um of unbuffered wire (-61.8 ps
-  against the functional budget), and `u_regs` (`clk_half`) into `u_combine` (`clk_core`)
-  misses by up to 22.2 ps. The first is addressed by the new pin places; the second is to be
-  read on the routed top. `make top-eco` (hold and setup ECO, one corner a session) is
-  written and not yet run.
+- The top is not routed clean (`runs/top_route_1`): detailed routing stalled at 284
+  violations and, capped, wrote a routed database with 293: 248 where the band's M5
+  supply straps (a pair every 5.4 um) run down to the lanes' top edge, whose 334 signal
+  pins per lane stand on M5 0.144 um apart, and 34 where the M4 pins of the west and east
+  edges meet the supply via stacks of the grid's first and last M5 straps. Commit `896f4c2`
+  keeps a 2.16 um strip above the lanes free of rows and of M5/M6 supply metal
+  (`flow/meq_top/pdn_trim.tcl`), moves the first M5 strap 2.7 um from the edges, and puts
+  each lane's scan ports over that lane; it ran through the floorplan stage only (the
+  floorplan check passes), and the top is to be placed, routed and signed off again on it.
+- Top sign-off (`runs/signoff_top_1`, the routed database above): setup -121.3 ps at SS
+  in the functional mode on the scan ports into lanes 0 and 7 (300 um of unbuffered wire
+  from the north centre), hold -49.4 ps at FF on 303 endpoints (AXI address registers into
+  the preset SRAM's address among them), clock slew 87.2 ps at TT against 60 ps on 36
+  clock pins of the recorder's write stage, and the routed clock arrives 30 to 80 ps
+  later than the tree step's estimate (602.5 ps mean for `clk_core` at SS, over the 600 ps
+  limit). `make top-eco` (hold and setup ECO, one corner a session) is written and not yet
+  run. The new allow and crossing entries (AXI response and address bits, reset pins, the
+  lanes' constant read bits) came after that run.
+- No whole sign-off run, no gate-level simulation, DRC or LVS of the top, no flat timing
+  of both levels and no hand-off clock table yet (flat timing was started on the routed
+  top this session; see `runs/` for what finished).
 - The RTL is not frozen. The pending-flag path to the SRAM enables is mended (commit
   `2d52b17`, -2.6 ps at placement with ideal clocks against -169.6 ps before); the freeze
   waits for a routed top whose timing asks no further RTL change.
@@ -118,8 +125,9 @@ In short:
   error unit shares its multipliers on `clk_core` (12,161 cells in place of 16,097); the
   lane (41,701 against the planned 27,000) and the top (against 15,000) stay above the
   plan's estimates with NTAPS at its smallest legal value.
-- The top's scan flush (`make scan-flush-top`) and the top's static IR drop need the
-  top's final netlist and database.
+- The top's scan flush (`make scan-flush-top`) first failed to compile the final netlist
+  (65 clock buffers named like their nets, fixed in the flow and in the database); its
+  run on the renamed netlist was still simulating when this commit was made.
 - Weaknesses of the project's own checks: the reset simulation recognises control
   registers by name (`u_tapmgr.lane_q`, `tap_q` and `addr_tap_q` are unknown after reset
   and are loaded before use); the scan flush tests connectivity and order, not timing;
