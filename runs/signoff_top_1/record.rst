@@ -41,3 +41,8 @@ Open items from this run:
   address bits; crossings: the three reset pins and the lanes' constant
   ``cfg_rdata`` bits 26 to 31. Both are listed in ``signoff/meq_top.toml``
   after this run and not run again.
+
+A second run of the two groups with the new entries, on the same database
+(``signoff run -j 2 signoff/meq_top.toml --only structure,crossings --out
+build/signoff/top_sc_s3``), passed every item of both; their pending rows
+were removed.

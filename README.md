@@ -112,7 +112,8 @@ In short:
   later than the tree step's estimate (602.5 ps mean for `clk_core` at SS, over the 600 ps
   limit). `make top-eco` (hold and setup ECO, one corner a session) is written and not yet
   run. The new allow and crossing entries (AXI response and address bits, reset pins, the
-  lanes' constant read bits) came after that run.
+  lanes' constant read bits) came after that run; with them, structure and crossings
+  pass on the same database.
 - No whole sign-off run, no gate-level simulation, DRC or LVS of the top, no flat timing
   of both levels and no hand-off clock table yet (flat timing was started on the routed
   top this session; see `runs/` for what finished).
