@@ -43,3 +43,8 @@ database with 293 violations (``drc_final_summary.txt``: 248 at the lanes' top
 edge, 34 at the west and east edges, 11 elsewhere; 220 with a supply
 net among their sources, 73 between signals beside them), which the top's first sign-off run and flat timing
 read.
+
+``top_final.png`` is the routed top (the capped route's database), cells
+coloured by unit, drawn by ``flow/common/layout_picture.tcl`` and
+``layout_picture.py`` from ``6_final.odb`` (the recipe of ``make
+top-final-picture``, run directly so that no stage before it was rebuilt).
