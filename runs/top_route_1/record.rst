@@ -48,3 +48,13 @@ read.
 coloured by unit, drawn by ``flow/common/layout_picture.tcl`` and
 ``layout_picture.py`` from ``6_final.odb`` (the recipe of ``make
 top-final-picture``, run directly so that no stage before it was rebuilt).
+
+The project's own checks on the routed top, with the commands of the
+Makefile:
+
+- ``make scan-flush-top`` (``scan_flush.txt``): all 36 chains pass, the 32
+  lane chains (1,013, 1,013, 239 and 776 flip-flops in each lane) and the
+  top's four (864, 865, 273 and 747), 27,077 flip-flops in 1,173 shift
+  cycles; each reset synchronizer's first stage is followed by its second.
+- ``make top-measure`` (``measure.txt``): 31,561 standard cells, SLVT 22.7%
+  against 35%; every channel between macros within 12 um (widest 11.988 um).

@@ -46,11 +46,11 @@ figures.
 | Top cells | about 15,000 placed, at most 30,000 | 26,210 synthesized (sign-off), 28,236 at placement, 31,561 routed (134 balance and 2,448 hold buffers from the clock-tree step) | `runs/top_place_5`, `runs/top_cts_3`, `runs/signoff_top_1` |
 | Lane floorplan | 58%, twice as tall as wide, M1-M6 | 58.6% routed (58.2% without taps); 69.39 x 138.78 um; signals on M2-M6 | `scripts/measure.tcl` on `runs/lane_route_3` |
 | Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 210.1 um; global route without overflow | `runs/top_place_5`, `runs/top_route_1` |
-| SLVT share | at most 35% of cells | lane 28.6%, top 23.5% at placement | `runs/lane_route_3`, `runs/top_place_5` |
+| SLVT share | at most 35% of cells | lane 28.6%, routed top 22.7% | `runs/lane_route_3`, `runs/top_route_1` |
 | Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top branches balanced at 509.5 to 528.7 ps in the clock-tree step's estimate, but the routed top's registers arrive at 602.5 ps (`clk_core`), 549.3 ps (`clk_half`) and 591.6 ps (`clk_qtr`) mean at SS; flat figures open | `runs/lane_route_3`, `runs/top_cts_3`, `runs/signoff_top_1` |
 | Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); flat figures open | `runs/lane_route_3` |
 | Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes sign-off's IR check; top 1.32% (9.3 mV), passes | `runs/signoff_lane_2`, `runs/signoff_top_1` |
-| Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; top: 2,749 scan flip-flops stitched in four chains, not flushed | `scripts/scan_flush.py`, `runs/top_place_5` |
+| Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; routed top: all 36 chains (27,077 flip-flops, top chains 864, 865, 273, 747) flush | `scripts/scan_flush.py`, `runs/top_route_1` |
 | Reset | no control output unknown after reset | four-state simulation passes at both levels (RTL) | `scripts/reset_sim.sh` |
 | Verification | 90% lines and branches, mutants 26/30 and 14/20 | lane passes; top 99.6% lines, 99.7% branches, mutants 26/30 and 18/20 (RTL of `2d52b17`, bench of `0b4e614`) | sign-off coverage and mutants checks |
 
@@ -126,9 +126,9 @@ In short:
   error unit shares its multipliers on `clk_core` (12,161 cells in place of 16,097); the
   lane (41,701 against the planned 27,000) and the top (against 15,000) stay above the
   plan's estimates with NTAPS at its smallest legal value.
-- The top's scan flush (`make scan-flush-top`) first failed to compile the final netlist
-  (65 clock buffers named like their nets, fixed in the flow and in the database); its
-  run on the renamed netlist was still simulating when this commit was made.
+- The top's scan flush first failed to compile the final netlist (65 clock buffers named
+  like their nets, fixed in the flow and in the database); on the renamed netlist all 36
+  chains pass (`runs/top_route_1`).
 - Weaknesses of the project's own checks: the reset simulation recognises control
   registers by name (`u_tapmgr.lane_q`, `tap_q` and `addr_tap_q` are unknown after reset
   and are loaded before use); the scan flush tests connectivity and order, not timing;
