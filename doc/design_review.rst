@@ -66,8 +66,10 @@ been made yet.
      - ``clk_core`` passes an identical gate with a registered enable. One
        insertion target of 520 ps for all three clocks, trunks matched
        within 15 ps at each lane, crossing pairs in the top side by side.
-     - ``runs/clock_table.rst`` (later run, insertion and crossing skew
-       from flat timing at both corners)
+     - ``runs/flat_top_1/clock_table.rst`` (``doc/clock_table.rst``):
+       insertion and crossing skew from flat timing of the routed top at
+       both corners; not met there (``clk_core`` top registers up to
+       637.9 ps, ``clk_half`` to ``clk_core`` pairs +95.5 ps at SS)
    * - R6
      - Three full-scale products (NTAPS 3) reach 12,582,912, above the 24-bit
        maximum, so the lane's partial sum wrapped and flipped the sign of
@@ -92,7 +94,8 @@ been made yet.
      - Every budget at both levels counts from the mean clock arrival at
        the registers.
      - Port budgets and slack at sign-off: ``runs/signoff_lane_2`` (lane,
-       passes); ``runs/signoff_top_1`` (top)
+       passes); ``runs/signoff_top_1`` (top, not met: the scan ports' setup
+       in the functional mode)
    * - R9
      - At ``NTAPS`` 4 twelve snapshots need 288 SRAM words, more than 256.
      - minor

@@ -48,7 +48,7 @@ figures.
 | Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 210.1 um; global route without overflow | `runs/top_place_5`, `runs/top_route_1` |
 | SLVT share | at most 35% of cells | lane 28.6%, routed top 22.7% | `runs/lane_route_3`, `runs/top_route_1` |
 | Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top branches balanced at 509.5 to 528.7 ps in the clock-tree step's estimate, but the routed top's registers arrive at 602.5 ps (`clk_core`), 549.3 ps (`clk_half`) and 591.6 ps (`clk_qtr`) mean at SS; flat figures open | `runs/lane_route_3`, `runs/top_cts_3`, `runs/signoff_top_1` |
-| Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); flat figures open | `runs/lane_route_3` |
+| Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); flat, routed top: `clk_half` to `clk_core` pairs +95.5 ps (SS), `clk_core` to `clk_qtr` within 38.9 ps; not met | `runs/lane_route_3`, `runs/flat_top_1` |
 | Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes sign-off's IR check; top 1.32% (9.3 mV), passes | `runs/signoff_lane_2`, `runs/signoff_top_1` |
 | Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; routed top: all 36 chains (27,077 flip-flops, top chains 864, 865, 273, 747) flush | `scripts/scan_flush.py`, `runs/top_route_1` |
 | Reset | no control output unknown after reset | four-state simulation passes at both levels (RTL) | `scripts/reset_sim.sh` |
@@ -114,9 +114,12 @@ In short:
   run. The new allow and crossing entries (AXI response and address bits, reset pins, the
   lanes' constant read bits) came after that run; with them, structure and crossings
   pass on the same database.
-- No whole sign-off run, no gate-level simulation, DRC or LVS of the top, no flat timing
-  of both levels and no hand-off clock table yet (flat timing was started on the routed
-  top this session; see `runs/` for what finished).
+- No whole sign-off run, no gate-level simulation, DRC or LVS of the top. The first flat
+  timing of both levels and hand-off clock table (`runs/flat_top_1`, `doc/clock_table.rst`)
+  miss: the top's `clk_core` registers arrive up to 637.9 ps at SS (limit 600; the lanes'
+  at 522.8 to 562.6 ps), the clock generator's enable register on the root widens the
+  `clk_core` spread to 549.5 ps, and `clk_half` to `clk_core` pairs reach +95.5 ps
+  (limit 60); flat setup -86.3 ps and hold -12.1 ps at SS in the functional mode.
 - The RTL is not frozen. The pending-flag path to the SRAM enables is mended (commit
   `2d52b17`, -2.6 ps at placement with ideal clocks against -169.6 ps before); the freeze
   waits for a routed top whose timing asks no further RTL change.
