@@ -327,11 +327,23 @@ set clock_pins {}
 set dark {}
 set insertion_lines {}
 set insertion_notes {}
+# Registers behind the divided clocks' gates see clk_core too; they count
+# only with their generated clock.
+set generated_pins {}
+foreach clock $clocks {
+  if {[get_property [get_clocks $clock] is_generated]} {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+      dict set generated_pins [get_full_name $pin] $clock
+    }
+  }
+}
 foreach clock $clocks {
   set times {}
+  set generated [get_property [get_clocks $clock] is_generated]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
     set pin_name [get_full_name $pin]
+    if {!$generated && [dict exists $generated_pins $pin_name]} continue
     set found [pin_latency $pin]
     if {![dict exists $found $clock]} {
       dict lappend dark $clock $pin_name

@@ -62,6 +62,33 @@ if {[lsort [dict keys $gates]] ne {clk_core clk_half clk_qtr}} {
   utl::error FLW 802 "clock trunk: expected the three clock generator gates, found [dict keys $gates]"
 }
 
+# The clk_core gate's enable register (u_clkgen/u_core_en) is clocked from
+# the root, ahead of the gates, since behind its own gate it could not open
+# that gate again. It is a clk_core register like any other, so it gets a
+# branch of its own: a buffer beside it takes its clock pin off the root net,
+# and the clock-tree hook after the builder brings that branch to the
+# registers' arrival with delay buffers ahead of the buffer
+# (flow/meq_top/cts.tcl). Left on the root, it was clocked at 88.5 ps against
+# 522.8 to 637.9 ps for the other clk_core registers (runs/flat_top_1).
+set root_net [[[dict get $gates clk_core] findITerm CLK] getNet]
+set root_registers {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+  lappend root_registers $iterm
+}
+if {[llength $root_registers] != 1} {
+  utl::error FLW 809 "clock trunk: expected one register on the clock root [$root_net getName],\
+    found [llength $root_registers]"
+}
+set enable_pin [lindex $root_registers 0]
+set enable_box [[$enable_pin getInst] getBBox]
+set enable_net [place_clock_buffer BUFx4_ASAP7_75t_L clk_core_enable [um_of [$enable_box xMin]] \
+  [um_of [$enable_box yMin]] $root_net]
+$enable_pin disconnect
+$enable_pin connect $enable_net
+utl::info FLW 810 "clock trunk: [[$enable_pin getInst] getName] clocked behind clk_core_enable_buf"
+
 # lanes by index, and the band above the lane row
 set lanes {}
 foreach inst [$block getInsts] {

@@ -87,7 +87,10 @@ export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 # the SRAMs on the clk_qtr register tree, brings lane and top registers of
 # every clock to one arrival, and repairs timing against the built tree.
 export PRE_CTS_TCL = flow/meq_top/clock_trunks.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+# Leaves of 16 registers within 20 um gave nets of up to 117 um routed and a
+# clock slew of 87 ps at TT on u_record's write stage (limit 60;
+# runs/signoff_top_1): the leaves take 12 registers within 12 um.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 12 \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/meq_top/cts.tcl

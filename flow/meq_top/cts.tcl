@@ -7,7 +7,7 @@
 # 2. For each clock, the lanes' registers (arrival at the lane pin plus the
 #    lane's own insertion delay, read from the lane's .insertion files) and
 #    the top's registers are brought to one arrival at the slow corner: the
-#    design target of 520 ps, or the latest branch if that is later. Delay
+#    estimate's target of 500 ps (below), or the latest branch if that is later. Delay
 #    buffers go in at the root of each branch, behind the trunk's root buffer
 #    and behind the register tree's buffer.
 # 3. The constraints are read again, so that the port budgets count from the
@@ -18,7 +18,13 @@ source flow/common/clock_hold.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clocks {clk_core clk_half clk_qtr}
-set target_ps 520.0
+# The branches are balanced on placement estimates with M5's resistance.
+# Routed, the lanes' registers came 21 ps later than that estimate (541.1 ps
+# mean at SS against 520), the leaf nets of the top's trees about 20 ps later,
+# and branches whose spines the router pushed onto M2 and M3 around
+# violations 45 to 60 ps later (runs/flat_top_1, runs/top_route_1). The
+# estimate's target is therefore 20 ps under the design target of 520 ps.
+set target_ps 500.0
 set pad_cell BUFx4_ASAP7_75t_L
 
 proc ::um_of {value} {
@@ -228,6 +234,15 @@ foreach clock $clocks {
   }
 }
 
+# the clk_core gate's enable register, on a branch of its own from the root
+# (flow/meq_top/clock_trunks.tcl); clk_core is no generated clock, so its
+# arrival needs no offset
+set enable_sinks [tree_sinks [[ord::get_db_block] findNet clk_core_enable]]
+if {[llength $enable_sinks] != 1} {
+  utl::error FLW 827 "clock balance: clk_core_enable reaches [llength $enable_sinks] registers, not 1"
+}
+dict set branches "clk_core enable" [list clk_core_enable_buf [lindex $enable_sinks 0] {slow 0.0 fast 0.0}]
+
 # {corner ps} of a branch's register arrival
 proc ::branch_arrival {branch} {
   lassign $branch first probe offset
@@ -312,6 +327,32 @@ foreach clock $clocks {
   }
   utl::info FLW 822 "clock $clock lane registers: [arrival_text [branch_arrival [dict get $branches "$clock lanes"]]]"
 }
+
+# span of the leaf nets (clock nets that reach registers): half the
+# perimeter of their pins' box
+set spans {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  set box {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && ![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] \
+        && ![[$inst getMaster] isBlock]} {
+      set leaf 1
+    }
+    lassign [box_centre [$inst getBBox]] x y
+    lappend box $x $y
+  }
+  if {!$leaf} continue
+  set xs [lmap {x y} $box {set x}]
+  set ys [lmap {x y} $box {set y}]
+  lappend spans [list [um_of [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] [$net getName]]
+}
+set spans [lsort -real -decreasing -index 0 $spans]
+utl::info FLW 828 [format "clock leaves: %d nets, widest %.1f um (%s), %d over 30 um" [llength $spans] \
+  [lindex $spans 0 0] [lindex $spans 0 1] [llength [lmap item $spans {expr {[lindex $item 0] > 30 ? 1 : [continue]}}]]]
 
 # port budgets from the balanced tree, then setup repair with both corners,
 # bounded in iterations; hold is repaired next, a corner a session

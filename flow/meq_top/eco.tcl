@@ -5,7 +5,8 @@
 # set), repairs hold (and setup, ECO_SETUP = 1) with the clock
 # cells held, legalizes only the new and resized cells, destroys the wires of
 # every net whose pins changed or moved, routes them again (incremental
-# global route, then detailed route), fills the rows and writes ECO_OUT.
+# global route, then detailed route, stopped after ECO_DRT_END_ITERATION
+# iterations if set), fills the rows and writes ECO_OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/clock_hold.tcl
 if {[llength $::env(CORNERS)] != 1} {
@@ -93,8 +94,12 @@ dict for {name net} $touched {
 utl::info FLW 954 "eco: $added cells added, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -save_guide_updates -verbose 1
+# the routing layers stand in the database since the floorplan stage
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -save_guide_updates -verbose 1]
+if {[info exists ::env(ECO_DRT_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(ECO_DRT_END_ITERATION)
+}
+detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
