@@ -3,6 +3,9 @@ include = ["signoff/meq_top.limits.toml", "signoff/meq_top.power.toml"]
 # crossing among the three is a synchronous, timed path
 related_clocks = [["clk_core", "clk_half", "clk_qtr"]]
 design = "designs/meq_top.json"
+# the top reads eight routed lanes and ten SRAMs: every tool's time-out is
+# four times the default
+patience = 4
 
 [files]
 synth = "build/flow/meq_top/results/asap7/meq_top/base/1_2_yosys.v"

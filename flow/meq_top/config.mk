@@ -52,7 +52,7 @@ export MACRO_ROWS_HALO_Y = 0.5
 export TAPCELL_TCL = flow/meq_top/taps.tcl
 export PDN_TCL = flow/meq_top/pdn.tcl
 export POST_PDN_TCL = flow/meq_top/pdn_trim.tcl
-export PRE_FINAL_REPORT_TCL = flow/meq_top/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = flow/meq_top/final_report.tcl
 
 # placement
 export PLACE_DENSITY = 0.55

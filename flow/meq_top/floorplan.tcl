@@ -58,9 +58,11 @@ for {set index 0} {$index < 7} {incr index} {
 }
 
 # the lanes' pin strip along the band's south side: a hard placement
-# blockage across the die, so that the tap script removes its rows and the
-# grid's trim (flow/meq_top/pdn_trim.tcl) finds it
-create_blockage -region [list 0 $lane_top $die_w [expr {$lane_top + $meq_outline::pin_strip}]]
+# blockage across the die, out to the nearest row edges, so that the tap
+# script removes every row that reaches into the strip (flow/meq_top/pdn_trim.tcl
+# trims the grid in it)
+lassign [meq_outline::strip_rows $lane_top] strip_bottom strip_top
+create_blockage -region [list 0 $strip_bottom $die_w $strip_top]
 
 # SRAMs by role
 set srams [dict create]

@@ -27,6 +27,18 @@ proc meq_outline::snap {value grid} {
   return [expr {round(floor($value / $grid + 1e-6)) * $grid}]
 }
 
+# The placement blockage over the pin strip: from the row edge at or below
+# the lanes' top to the row edge at or above the strip's top, so that no row
+# reaches into the strip whatever the lanes' height (the tap script removes
+# only rows wholly under a blockage).
+proc meq_outline::strip_rows {lane_top} {
+  variable row_h
+  variable pin_strip
+  set bottom [snap $lane_top $row_h]
+  set top [expr {ceil(($lane_top + $pin_strip) / $row_h - 1e-6) * $row_h}]
+  return [list [format %.3f $bottom] [format %.3f $top]]
+}
+
 proc meq_outline::compute {lane_w lane_h sram_h} {
   variable row_h
   variable m4_pitch

@@ -6,9 +6,12 @@
 # the 26 straps over a lane within 0.3 um of a pin, with no escape for those
 # pins (runs/top_route_1). The strip (outline.tcl, pin_strip) above the
 # lanes holds no row (floorplan.tcl blocks it), so no rail needs feeding
-# there: M5 and M6 shapes that cross it are cut at its edges, and vias in it
-# are removed.
+# there: M5 and M6 shapes that cross it are cut just inside its edges, and
+# the vias to M5 and M6 that lie wholly in it are removed. Shapes and edge
+# pins that are then left without a via go too, and the grid must reach
+# every fixed cell (the check stops the flow here, not at the final report).
 source flow/meq_top/outline.tcl
+source flow/meq_top/supply_cleanup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -27,6 +30,12 @@ if {$lane_top eq ""} {
 }
 set strip_bottom $lane_top
 set strip_top [expr {$lane_top + round($meq_outline::pin_strip * $dbu)}]
+# The rows below and above the strip have their rails on its edges. Their
+# vias, which reach 0.02 um into the strip, stay, and the M5 and M6 pieces
+# outside are cut 0.05 um inside the strip, so that they still land on them
+# (runs/top_route_2: cut at the edges, the row above lost its VSS rail).
+set cut_bottom [expr {$strip_bottom + round(0.05 * $dbu)}]
+set cut_top [expr {$strip_top - round(0.05 * $dbu)}]
 
 set cut 0
 set removed 0
@@ -37,12 +46,21 @@ foreach net_name {VDD VSS} {
       # shapes that reach into the strip, not those that only touch it
       if {[$box yMax] <= $strip_bottom || [$box yMin] >= $strip_top} continue
       if {[$box isVia]} {
-        odb::dbSBox_destroy $box
-        incr removed
+        # vias that lie wholly in the strip
+        if {[$box yMin] < $strip_bottom || [$box yMax] > $strip_top} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] in {M5 M6} || [[$via getTopLayer] getName] in {M5 M6}} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
         continue
       }
       set layer [$box getTechLayer]
       if {[$layer getName] ni {M5 M6}} continue
+      if {[$box yMax] <= $cut_bottom || [$box yMin] >= $cut_top} continue
       set x0 [$box xMin]
       set y0 [$box yMin]
       set x1 [$box xMax]
@@ -50,11 +68,11 @@ foreach net_name {VDD VSS} {
       set shape [$box getWireShapeType]
       set direction [$box getDirection]
       odb::dbSBox_destroy $box
-      if {$y0 < $strip_bottom} {
-        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $strip_bottom $shape $direction
+      if {$y0 < $cut_bottom} {
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $cut_bottom $shape $direction
       }
-      if {$y1 > $strip_top} {
-        odb::dbSBox_create $swire $layer $x0 $strip_top $x1 $y1 $shape $direction
+      if {$y1 > $cut_top} {
+        odb::dbSBox_create $swire $layer $x0 $cut_top $x1 $y1 $shape $direction
       }
       incr cut
     }
@@ -62,3 +80,13 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 533 [format "pdn trim: strip %.3f to %.3f um, %d M5 and M6 shapes cut, %d vias removed" \
   [expr {double($strip_bottom) / $dbu}] [expr {double($strip_top) / $dbu}] $cut $removed]
+
+# what the cut left without a via, within 3 um of the strip
+lassign [remove_unjoined_supply [expr {$strip_bottom - round(3.0 * $dbu)}] \
+  [expr {$strip_top + round(3.0 * $dbu)}]] floating orphans
+utl::info FLW 534 "pdn trim: $floating supply shapes without a via and $orphans pin shapes without a wire removed"
+
+# every shape and every fixed cell (macros, taps, end caps) on the grid;
+# PSM-0069 stops the flow
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
