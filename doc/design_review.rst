@@ -66,10 +66,12 @@ been made yet.
      - ``clk_core`` passes an identical gate with a registered enable. One
        insertion target of 520 ps for all three clocks, trunks matched
        within 15 ps at each lane, crossing pairs in the top side by side.
-     - ``runs/flat_top_1/clock_table.rst`` (``doc/clock_table.rst``):
+     - ``runs/flat_top_2/clock_table.rst`` (``doc/clock_table.rst``):
        insertion and crossing skew from flat timing of the routed top at
-       both corners; not met there (``clk_core`` top registers up to
-       637.9 ps, ``clk_half`` to ``clk_core`` pairs +95.5 ps at SS)
+       both corners; not met there (``clk_core`` registers up to 612.9 ps
+       at SS, lanes 4 to 7 about 64 ps after lanes 0 to 3 behind detoured
+       trunks, ``clk_half`` to ``clk_core`` pairs +81.1 ps); the first
+       table, ``runs/flat_top_1``, had 637.9 ps and +95.5 ps
    * - R6
      - Three full-scale products (NTAPS 3) reach 12,582,912, above the 24-bit
        maximum, so the lane's partial sum wrapped and flipped the sign of
@@ -85,7 +87,8 @@ been made yet.
        free middle of the SRAM row.
      - Floorplan check of the placed top (``make top-check-floorplan``):
        ``runs/top_place_2/check_floorplan.txt``, band 11.988 um, widest
-       channel 11.988 um
+       channel 11.988 um; again on the pin-strip floorplan
+       (``runs/top_place_6``), widest channel 11.988 um
    * - R8
      - Port budgets counted from the clock pin ignored the lane's insertion
        delay and left about 115 ps for a tree that needs 150 ps or more.
@@ -94,8 +97,10 @@ been made yet.
      - Every budget at both levels counts from the mean clock arrival at
        the registers.
      - Port budgets and slack at sign-off: ``runs/signoff_lane_2`` (lane,
-       passes); ``runs/signoff_top_1`` (top, not met: the scan ports' setup
-       in the functional mode)
+       passes); ``runs/signoff_top_2`` (top, sdc and constrained pass,
+       slack not met: setup -16.0 ps on ``pb_valid[0]`` into lane 0, hold
+       -51.9 ps at FF; ``runs/signoff_top_1`` had -121.3 ps on the scan
+       ports)
    * - R9
      - At ``NTAPS`` 4 twelve snapshots need 288 SRAM words, more than 256.
      - minor

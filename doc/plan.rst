@@ -1010,6 +1010,24 @@ matches the drain time with nothing to spare, so continuous recording needs
 ``REC_DECIM`` 32 or more, which leaves 1.024 us per bank for the interrupt and
 the ``REC_RELEASE`` write.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``2d52b17`` (the pending flag meets the bridge's
+SRAM enables last); ``rtl/`` has not changed since. The runs on that RTL
+(placements ``runs/top_place_5`` and ``runs/top_place_6``, clock trees
+``runs/top_cts_3`` and ``runs/top_cts_4``, routed tops ``runs/top_route_1``
+and ``runs/top_route_2``, sign-off ``runs/signoff_top_1`` and
+``runs/signoff_top_2``, flat timing ``runs/flat_top_1`` and
+``runs/flat_top_2``) leave misses in the clock trees, the power grid's trim
+and the routing of the clock trunks, none of which an RTL change would mend.
+The one long logic path they show, from the combiner's pending flag to the
+record's write stage (-66.1 ps at placement with ideal clocks in
+``runs/top_place_6``), is met after the clock-tree step's repair
+(``runs/top_cts_4``), and the routed top's flat setup slack at SS is -0.6 ps
+(``runs/flat_top_2``). A later RTL change needs a reason from a report, a
+review or a failing test, given in its commit message.
+
 References
 ==========
 

@@ -24,6 +24,7 @@ top_cts_3     top      2      4_cts       -4.2      n/a     +13.1     0      n/a
 top_route_1   top      2      6_final     -121.3    -437    -49.4     0      293       127,135
 top_place_6   top      2      3_place     -66.1     -5,101  +40.5     n/a    n/a       87,922
 top_cts_4     top      2      4_cts       +10.6     0       +14.8     n/a    n/a       n/a
+top_route_2   top      2      6_final     -16.0     -61     -51.9     0      0         127,135
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
@@ -33,6 +34,7 @@ top_cts_2 and top_cts_3 give setup at the slow corner alone (top_cts_2 from
 the slow hold session, top_cts_3 from a session of its own) and hold after
 the one-corner hold repair; top_cts_3's overflow is its global route's; top_cts_4 gives setup from its
 slow hold session and hold from its fast one.
-top_route_1's slack is sign-off's (runs/signoff_top_1), its DRC count the
-detailed router's, its area the die's. The top's overflow is from a global route of its placed
+top_route_1's and top_route_2's slack is sign-off's (runs/signoff_top_1,
+runs/signoff_top_2; TNS is the sum of the failing setup endpoints), its DRC
+count the detailed router's, its area the die's. The top's overflow is from a global route of its placed
 database; its area includes the lanes and SRAMs.

@@ -18,39 +18,39 @@ towards the north edge, where the partial sums leave. The placed top with its ei
 and ten SRAMs is in `runs/top_place_5/top_place.png`.
 
 **Status: the lane is signed off; the top is not.** The lane partition passes a whole
-`signoff` run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_2`). The top is placed without
-routing overflow, its clock trees are built and balanced, and it is routed with GDS, but
-its detailed routing leaves 293 violations where the power grid's M5 straps meet the
-lanes' pin rows and the edge pins (`runs/top_route_1`). Its first sign-off run
-(`runs/signoff_top_1`, all groups but bench, coverage, mutants, gatesim, drc and lvs, which
-were run apart or left out) fails on routing, setup and hold slack and clock slew; IR drop,
-power, equivalence, placement, grid and the constraint checks pass. The floorplan that
-removes the routing causes (commit `896f4c2`) has run through the floorplan stage only. The
-RTL is not frozen (see Open items).
+`signoff` run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_2`). The top is placed on the
+pin-strip floorplan, its clock trees are built and balanced, and it is routed without a
+detailed-route violation, with GDS (`runs/top_route_2`). Its sign-off (`runs/signoff_top_2`,
+every group but drc in three runs side by side) passes 20 groups, gate-level simulation
+and LVS; it fails on the power grid (the VSS rail of one row above the pin strip is cut
+off, and with it the IR check) and leaves setup (-16.0 ps), hold (-51.9 ps at FF), clock
+slew and one port register's skew open. The grid's cause is mended in the flow (commit
+`aae1b75`, checked at the floorplan stage) and the top is to be placed and routed again on
+it. The RTL is frozen at commit `2d52b17` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 Lane figures come from the RTL of commit `0cf4e83` (the lane's RTL has not changed since)
-and the flow of `69749aa`; top figures from the RTL of `2d52b17` and the flow of `456b286`
-to `aacde8b`, as each run record says. Figures of the flow's own timing are not sign-off
+and the flow of `69749aa`; top figures from the RTL of `2d52b17` and the flow of `8f79160`
+(placement to route) and `aae1b75` (final report), as each run record says. Figures of the flow's own timing are not sign-off
 figures.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lane sign-off | `SIGNOFF PASS` in both modes | PASS, 26 checks | `runs/signoff_lane_2` |
 | Lane timing | 1.0 GHz at SS (0.63 V, 100 C), hold at SS and FF | sign-off: setup +39.7 ps, hold +11.7 ps | `runs/signoff_lane_2` |
-| Top timing | as the lane | sign-off on the routed top: setup -121.3 ps (SS, the scan ports' 300 um wires into lanes 0 and 7; +11.6 ps at FF), hold -49.4 ps (FF, 303 endpoints); shift mode meets setup | `runs/signoff_top_1` |
+| Top timing | as the lane | sign-off on the routed top: setup -16.0 ps (SS, `pb_valid[0]` into lane 0, 4 endpoints), hold -51.9 ps (FF, 32 endpoints); flat: setup -0.6 ps (SS), hold -52.7 ps (FF, inside lanes 4 to 7) | `runs/signoff_top_2`, `runs/flat_top_2` |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | top bench `+test=workload` (sign-off bench check) |
 | Adaptation loop | at most 10 `clk_qtr` cycles (40 `clk_core`) | 29 `clk_core` cycles by design; 30 measured at the ports | `doc/plan.rst`, Adaptation loop; top bench `+test=workload` |
 | Lane cells | about 27,000 placed | 41,701 at NTAPS 2 (53,900 synthesized at NTAPS 3, so 2 is nearest) | `runs/lane_route_3`, `runs/lane_place_1` |
-| Top cells | about 15,000 placed, at most 30,000 | 26,210 synthesized (sign-off), 28,236 at placement, 31,561 routed (134 balance and 2,448 hold buffers from the clock-tree step) | `runs/top_place_5`, `runs/top_cts_3`, `runs/signoff_top_1` |
+| Top cells | about 15,000 placed, at most 30,000 | 26,210 synthesized (sign-off), 28,170 at placement, 31,149 routed (135 balance and 1,994 hold buffers from the clock-tree step) | `runs/top_place_6`, `runs/top_cts_4`, `runs/signoff_top_2` |
 | Lane floorplan | 58%, twice as tall as wide, M1-M6 | 58.6% routed (58.2% without taps); 69.39 x 138.78 um; signals on M2-M6 | `scripts/measure.tcl` on `runs/lane_route_3` |
-| Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 210.1 um; global route without overflow | `runs/top_place_5`, `runs/top_route_1` |
-| SLVT share | at most 35% of cells | lane 28.6%, routed top 22.7% | `runs/lane_route_3`, `runs/top_route_1` |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top branches balanced at 509.5 to 528.7 ps in the clock-tree step's estimate, but the routed top's registers arrive at 602.5 ps (`clk_core`), 549.3 ps (`clk_half`) and 591.6 ps (`clk_qtr`) mean at SS; flat, latest register: 637.9 ps (`clk_core`, not met), 595.2 ps (`clk_half`), 621.7 ps (`clk_qtr`) | `runs/lane_route_3`, `runs/top_cts_3`, `runs/flat_top_1` |
-| Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); flat, routed top: `clk_half` to `clk_core` pairs +95.5 ps (SS), `clk_core` to `clk_qtr` within 38.9 ps; not met | `runs/lane_route_3`, `runs/flat_top_1` |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes sign-off's IR check; top 1.32% (9.3 mV), passes | `runs/signoff_lane_2`, `runs/signoff_top_1` |
-| Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; routed top: all 36 chains (27,077 flip-flops, top chains 864, 865, 273, 747) flush | `scripts/scan_flush.py`, `runs/top_route_1` |
+| Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 210.1 um; global route without overflow, detailed route without violation | `runs/top_place_6`, `runs/top_route_2` |
+| SLVT share | at most 35% of cells | lane 28.6%, routed top 22.6% (7,048 of 31,149) | `runs/lane_route_3`, `runs/top_route_2` |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top branches balanced at 488.2 to 512.8 ps in the clock-tree step's estimate (target 500); flat, routed: `clk_core` 494.9 to 612.9 ps at SS (not met), `clk_half` up to 642.3 ps, `clk_qtr` up to 609.1 ps | `runs/lane_route_3`, `runs/top_cts_4`, `runs/flat_top_2` |
+| Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); flat, routed top: 118.0 ps in `clk_core`, 151.5 ps in `clk_half`, 104.8 ps in `clk_qtr` (SS); crossing pairs up to +81.1 ps (`clk_half` to `clk_core`) and -74.4 ps (`clk_core` to `clk_qtr`); not met (east trunks detoured, lanes 4 to 7 late) | `runs/lane_route_3`, `runs/flat_top_2` |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes sign-off's IR check; top: VSS not judged on the routed top of `runs/top_route_2` (one rail cut off); 1.32% on the earlier floorplan | `runs/signoff_lane_2`, `runs/signoff_top_2`, `runs/signoff_top_1` |
+| Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; routed top: all 36 chains (27,077 flip-flops, top chains 864, 865, 273, 747) flush | `scripts/scan_flush.py`, `runs/top_route_2` |
 | Reset | no control output unknown after reset | four-state simulation passes at both levels (RTL) | `scripts/reset_sim.sh` |
 | Verification | 90% lines and branches, mutants 26/30 and 14/20 | lane passes; top 99.6% lines, 99.7% branches, mutants 26/30 and 18/20 (RTL of `2d52b17`, bench of `0b4e614`) | sign-off coverage and mutants checks |
 
@@ -95,43 +95,38 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 `signoff/pending` lists every sign-off item of the top that is not met, with its reason.
 In short:
 
-- The top is not routed clean (`runs/top_route_1`): detailed routing stalled at 284
-  violations and, capped, wrote a routed database with 293: 248 where the band's M5
-  supply straps (a pair every 5.4 um) run down to the lanes' top edge, whose 334 signal
-  pins per lane stand on M5 0.144 um apart, and 34 where the M4 pins of the west and east
-  edges meet the supply via stacks of the grid's first and last M5 straps. Commit `896f4c2`
-  keeps a 2.16 um strip above the lanes free of rows and of M5/M6 supply metal
-  (`flow/meq_top/pdn_trim.tcl`), moves the first M5 strap 2.7 um from the edges, and puts
-  each lane's scan ports over that lane; it ran through the floorplan stage only (the
-  floorplan check passes), and the top is to be placed, routed and signed off again on it.
-- Top sign-off (`runs/signoff_top_1`, the routed database above): setup -121.3 ps at SS
-  in the functional mode on the scan ports into lanes 0 and 7 (300 um of unbuffered wire
-  from the north centre), hold -49.4 ps at FF on 303 endpoints (AXI address registers into
-  the preset SRAM's address among them), clock slew 87.2 ps at TT against 60 ps on 36
-  clock pins of the recorder's write stage, and the routed clock arrives 30 to 80 ps
-  later than the tree step's estimate (602.5 ps mean for `clk_core` at SS, over the 600 ps
-  limit). `make top-eco` (hold and setup ECO, one corner a session) is written and not yet
-  run. The new allow and crossing entries (AXI response and address bits, reset pins, the
-  lanes' constant read bits) came after that run; with them, structure and crossings
-  pass on the same database.
-- No whole sign-off run, no gate-level simulation, DRC or LVS of the top. The first flat
-  timing of both levels and hand-off clock table (`runs/flat_top_1`, `doc/clock_table.rst`)
-  miss: the top's `clk_core` registers arrive up to 637.9 ps at SS (limit 600; the lanes'
-  at 522.8 to 562.6 ps), the clock generator's enable register on the root widens the
-  `clk_core` spread to 549.5 ps, and `clk_half` to `clk_core` pairs reach +95.5 ps
-  (limit 60); flat setup -86.3 ps and hold -12.1 ps at SS in the functional mode.
-- The RTL is not frozen. The pending-flag path to the SRAM enables is mended (commit
-  `2d52b17`, -2.6 ps at placement with ideal clocks against -169.6 ps before); the freeze
-  waits for a routed top whose timing asks no further RTL change.
-- The top's cell count is 28,236 at placement; the clock-tree step's 134 balance buffers
-  and 2,448 hold buffers take it past the ceiling of 30,000 own placed cells (the
-  sign-off size check reads the synthesized netlist, 26,228 cells against 45,000). The
-  error unit shares its multipliers on `clk_core` (12,161 cells in place of 16,097); the
-  lane (41,701 against the planned 27,000) and the top (against 15,000) stay above the
-  plan's estimates with NTAPS at its smallest legal value.
-- The top's scan flush first failed to compile the final netlist (65 clock buffers named
-  like their nets, fixed in the flow and in the database); on the renamed netlist all 36
-  chains pass (`runs/top_route_1`).
+- Power grid (`runs/signoff_top_2`): the pin strip's trim of `runs/top_route_2` removed
+  every supply via that reached into the strip, which cut off the VSS rail of the row on
+  the strip's top edge (122 cells; sign-off's grid check: 904 pins and shapes; its IR
+  check stops on VSS), and left strap ends without vias that stopped the flow's own drop
+  analysis (that database's final report and GDS were made with the flow's drop
+  analysis left out, as `runs/top_route_2` records). Commit `aae1b75` keeps the rail
+  vias on the strip's edges and the M7-M8 vias, removes what the cut leaves without a
+  via and checks the grid's connectivity at the floorplan stage (passes on a scratch
+  floorplan run, fails on the earlier floorplan). The top is to be placed and routed
+  again on it; the trunks' routing (below) goes into the same run.
+- Clock trunks and routed insertion (`runs/flat_top_2`): the router took the east halves
+  of the trunks on detours (`clk_core_trunk_1` 303.6 um against 174.3 um for the west
+  half, with M2 segments), so lanes 4 to 7 get `clk_core` about 64 ps after lanes 0 to
+  3; the top's own `clk_core` registers still arrive 80 ps after the tree step's
+  estimate (581.9 ps mean at SS, latest 612.9 ps against the 600 ps limit). The trunk
+  and spine nets need a protected route (non-default rule or fixed layers) so that the
+  tree step's balance holds after routing.
+- Timing (`runs/signoff_top_2`): setup -16.0 ps at SS (`pb_valid[0]` into lane 0, 4
+  endpoints; was -121.3 ps), hold -51.9 ps at FF on 32 endpoints (`u_combine`'s scan
+  inputs, `u_error`'s squarer; -12.7 ps at SS). `make top-eco` (hold and setup ECO on the
+  routed database) ran on the routed top of `runs/top_route_1` at FF up to its detailed
+  route (842 hold buffers) and was stopped there; it has not yet written a database.
+- Clocks (`runs/signoff_top_2`): clock slew 121.4 ps at TT on 25 clock pins of the
+  record's write stage, whose registers stand between the record SRAMs (limit 60); port
+  skew 68.6 ps on `u_clkgen/phase_q[0]`, the `div_sync` register (limit 50).
+- DRC of the top: see the DRC line of `runs/signoff_top_2`'s record and
+  `signoff/pending`. No whole sign-off run of the top has been recorded.
+- The top's own placed cells, 31,149 routed (`runs/signoff_top_2`), pass the ceiling of
+  30,000 (1,994 hold buffers and 135 balance buffers from the clock-tree step; the
+  sign-off size check reads the synthesized 26,210 cells and passes). The lane (41,701
+  against the planned 27,000) and the top (against 15,000) stay above the plan's
+  estimates with NTAPS at its smallest legal value.
 - Weaknesses of the project's own checks: the reset simulation recognises control
   registers by name (`u_tapmgr.lane_q`, `tap_q` and `addr_tap_q` are unknown after reset
   and are loaded before use); the scan flush tests connectivity and order, not timing;
