@@ -13,8 +13,18 @@ its own folder::
 
 ``signoff.txt``, ``signoff_gatesim.txt`` and ``signoff_lvs.txt`` hold their
 lines. The third run was stopped once lvs had finished, since drc at two
-jobs would have taken hours (269 windows); drc was started again alone with
-ten jobs (see the README for its outcome).
+jobs would have taken hours (269 windows); drc then ran alone with ten jobs
+(57 minutes, ``signoff_drc.txt``)::
+
+   signoff run signoff/meq_top.toml -j 10 --out build/signoff/top_drc --only drc
+
+drc (269 of the die's 1,342 windows): open, 3 of 5 items pass; 447 markers
+of M6.W.2 (M6 wider than 640 nm across) and 95 of V7.M7.EN.1 (V7 enclosure
+by M7), along y = 152.4 to 153.2 um at the 5.4 um pitch of the grid's M5
+straps: the via stacks of ``flow/meq_top/pdn.tcl``'s M5-to-M8 connection
+under the 1.6 um M8 straps, whose M6 and M7 landings are 1.536 um tall
+(read from the database). 150,551 markers of 17 rules that stock blocks
+break too are not judged.
 
 Passed: lock, design, size, placement, structure, equiv, crossings,
 electrical, parasitics, corners, exceptions, constrained, macros, sdc,

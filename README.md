@@ -21,12 +21,13 @@ and ten SRAMs is in `runs/top_place_5/top_place.png`.
 `signoff` run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_2`). The top is placed on the
 pin-strip floorplan, its clock trees are built and balanced, and it is routed without a
 detailed-route violation, with GDS (`runs/top_route_2`). Its sign-off (`runs/signoff_top_2`,
-every group but drc in three runs side by side) passes 20 groups, gate-level simulation
-and LVS; it fails on the power grid (the VSS rail of one row above the pin strip is cut
-off, and with it the IR check) and leaves setup (-16.0 ps), hold (-51.9 ps at FF), clock
-slew and one port register's skew open. The grid's cause is mended in the flow (commit
-`aae1b75`, checked at the floorplan stage) and the top is to be placed and routed again on
-it. The RTL is frozen at commit `2d52b17` (`doc/plan.rst`, RTL freeze).
+every group, in runs side by side) passes 20 groups, gate-level simulation and LVS; it
+fails on the power grid (the VSS rail of one row above the pin strip is cut off, and with
+it the IR check), DRC finds M6-width and V7-enclosure markers at the grid's M5-to-M8 via
+stacks, and setup (-16.0 ps), hold (-51.9 ps at FF), clock slew and one port register's
+skew stay open. The cut-off rail is mended in the flow (commit `aae1b75`, checked at the
+floorplan stage); the via stacks and the clock trunks' routing are next, and then the top
+is to be placed and routed again. The RTL is frozen at commit `2d52b17` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -81,7 +82,7 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks at both levels, the four-state reset simulations, the lane through placement with its floorplan check, scan flush and measurements, and the early constraint checks of both levels |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-place-timing`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-route-report`, `lane-abstract` | the lane flow by stage, its timing report (which also writes the insertion delays the top balances against) and its views for the top |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-place-timing`, `top-check-floorplan`, `top-congestion`, `top-bumps`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow by stage and its checks |
-| `make top-eco` | timing ECO on the routed top, one corner a session, with sign-off's extracted parasitics (`flow/meq_top/eco.tcl`; written, not yet run) |
+| `make top-eco` | timing ECO on the routed top, one corner a session, with sign-off's extracted parasitics (`flow/meq_top/eco.tcl`; see Open items for how far it has run) |
 | `make scan-flush-lane`, `scan-flush-top`, `reset-sim` | scan shift through every chain of the final netlists, four-state reset simulation |
 | `make flat-lane`, `flat-top`, `lane-measure`, `top-measure` | flat timing and the hand-off clock table, utilization, SLVT share and channels |
 | `signoff run signoff/meq_lane.toml`, `signoff run signoff/meq_top.toml` | the whole sign-off of each level |
@@ -120,13 +121,21 @@ In short:
 - Clocks (`runs/signoff_top_2`): clock slew 121.4 ps at TT on 25 clock pins of the
   record's write stage, whose registers stand between the record SRAMs (limit 60); port
   skew 68.6 ps on `u_clkgen/phase_q[0]`, the `div_sync` register (limit 50).
-- DRC of the top: see the DRC line of `runs/signoff_top_2`'s record and
-  `signoff/pending`. No whole sign-off run of the top has been recorded.
+- DRC of the top (`runs/signoff_top_2`, 269 of the die's 1,342 windows, 57 minutes on
+  ten jobs): 447 markers of M6.W.2 (M6 wider than 640 nm across) and 95 of V7.M7.EN.1,
+  all at the via stacks that the grid's M5-to-M8 connection (`flow/meq_top/pdn.tcl`)
+  draws under the 1.6 um M8 straps, with M6 and M7 landings 1.536 um tall; the other
+  rules pass. The grid script is to be mended before the next route. No whole sign-off
+  run of the top has been recorded.
 - The top's own placed cells, 31,149 routed (`runs/signoff_top_2`), pass the ceiling of
   30,000 (1,994 hold buffers and 135 balance buffers from the clock-tree step; the
   sign-off size check reads the synthesized 26,210 cells and passes). The lane (41,701
   against the planned 27,000) and the top (against 15,000) stay above the plan's
   estimates with NTAPS at its smallest legal value.
+- The grid cleanup (`flow/meq_top/supply_cleanup.tcl`, used by the trim and the final
+  report's hook) counts a supply shape as joined when any via of its net on its layer
+  overlaps it; whether the grid is in one piece is left to OpenROAD's check_power_grid,
+  which the trim runs at the floorplan stage.
 - Weaknesses of the project's own checks: the reset simulation recognises control
   registers by name (`u_tapmgr.lane_q`, `tap_q` and `addr_tap_q` are unknown after reset
   and are loaded before use); the scan flush tests connectivity and order, not timing;
