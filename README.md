@@ -116,8 +116,11 @@ In short:
 - Timing (`runs/signoff_top_2`): setup -16.0 ps at SS (`pb_valid[0]` into lane 0, 4
   endpoints; was -121.3 ps), hold -51.9 ps at FF on 32 endpoints (`u_combine`'s scan
   inputs, `u_error`'s squarer; -12.7 ps at SS). `make top-eco` (hold and setup ECO on the
-  routed database) ran on the routed top of `runs/top_route_1` at FF up to its detailed
-  route (842 hold buffers) and was stopped there; it has not yet written a database.
+  routed database) has not yet written a database: on a copy of this routed top at FF
+  it inserted 517 hold buffers (15 ps margin) and sent 947 nets to be routed again; its
+  detailed route's first pass took 43 minutes on four threads over the whole die and
+  left 699 violations, and the trial was stopped at the session's end (on the routed top
+  of `runs/top_route_1` it had stopped on a deprecated router option, since mended).
 - Clocks (`runs/signoff_top_2`): clock slew 121.4 ps at TT on 25 clock pins of the
   record's write stage, whose registers stand between the record SRAMs (limit 60); port
   skew 68.6 ps on `u_clkgen/phase_q[0]`, the `div_sync` register (limit 50).
