@@ -100,6 +100,44 @@ if {[lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7}} {
   utl::error FLW 803 "clock trunk: expected lanes 0 to 7, found [dict keys $lanes]"
 }
 set lane_top [um_of [[[dict get $lanes 0] getBBox] yMax]]
+
+# The record SRAMs stand in pairs, face to face across a channel, and the
+# record's write stage sits in those channels. A column of lane width held
+# the registers of two channels, and the tree's leaves crossed the SRAMs
+# between them: 40 um nets and a clock slew of 121 ps at TT on 25 clock pins
+# of the write stage (runs/signoff_top_2). Registers in a channel between two
+# SRAMs (a gap of at most twice the floorplan's SRAM channel) therefore get a
+# tap of their own. Channels as {x0 y0 x1 y1} in um, west to east.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [um_of [$box xMin]] [um_of [$box yMin]] [um_of [$box xMax]] [um_of [$box yMax]]]
+  }
+}
+set sram_boxes [lsort -real -index 0 $sram_boxes]
+set channels {}
+foreach west [lrange $sram_boxes 0 end-1] east [lrange $sram_boxes 1 end] {
+  set gap [expr {[lindex $east 0] - [lindex $west 2]}]
+  if {$gap > 0.0 && $gap <= 2 * $meq_outline::sram_channel} {
+    lappend channels [list [lindex $west 2] [expr {max([lindex $west 1], [lindex $east 1])}] \
+      [lindex $east 0] [expr {min([lindex $west 3], [lindex $east 3])}]]
+  }
+}
+utl::info FLW 831 "clock trunk: [llength $channels] SRAM channels get taps of their own"
+
+# the channel a point (um) lies in, or -1
+proc ::channel_of {channels x y} {
+  set index 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
 set lane_x0 [um_of [[[dict get $lanes 0] getBBox] xMin]]
 set lane_pitch [expr {[um_of [[[dict get $lanes 1] getBBox] xMin]] - $lane_x0}]
 set ::meq_register_nets {}
@@ -181,35 +219,49 @@ dict for {clock gate} $gates {
   # The builder then builds a compact tree below each tap, and the clock-tree
   # hook after it brings the columns to one arrival.
   set regs_net [place_clock_buffer $trunk_cell ${clock}_regs $gate_x $gate_y $branch_net]
+  # columns 0 to 7 over the lanes; the SRAM channels are columns 8 and up
   set columns {}
   foreach iterm $others {
     set box [$iterm getBBox]
     set x [um_of [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y_sink [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set column [expr {int(floor(($x - $lane_x0) / $lane_pitch))}]
-    set column [expr {min(7, max(0, $column))}]
+    set channel [channel_of $channels $x $y_sink]
+    if {$channel >= 0} {
+      set column [expr {8 + $channel}]
+    } else {
+      set column [expr {int(floor(($x - $lane_x0) / $lane_pitch))}]
+      set column [expr {min(7, max(0, $column))}]
+    }
     dict lappend columns $column [list $iterm $x $y_sink]
   }
   set spine_y [expr {$lane_top + $meq_outline::pin_strip + 5.6 + 1.6 * $index}]
   set spine_net [place_clock_buffer $root_cell ${clock}_spine $mean $spine_y $regs_net]
   set taps 0
+  set half_nets {}
   foreach half {0 1} {
     set x [expr {([dict get $pin_x [expr {4 * $half + 1}]] + [dict get $pin_x [expr {4 * $half + 2}]]) / 2}]
-    set half_net [place_clock_buffer $trunk_cell ${clock}_spine_$half $x $spine_y $spine_net]
-    for {set column [expr {4 * $half}]} {$column < 4 * $half + 4} {incr column} {
-      if {![dict exists $columns $column]} continue
-      set sinks [dict get $columns $column]
-      set cx [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
-      set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
-      set tap_net [place_clock_buffer $trunk_cell ${clock}_regs_$column $cx $cy $half_net]
-      foreach sink $sinks {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $tap_net
-      }
-      lappend ::meq_register_nets ${clock}_regs_$column
-      incr taps
+    dict set half_nets $half [place_clock_buffer $trunk_cell ${clock}_spine_$half $x $spine_y $spine_net]
+  }
+  # each column and channel from the half of the row it lies in
+  foreach column [lsort -integer [dict keys $columns]] {
+    if {$column < 8} {
+      set half [expr {$column / 4}]
+    } else {
+      lassign [lindex $channels [expr {$column - 8}]] x0 y0 x1 y1
+      set half [expr {($x0 + $x1) / 2 < $mean ? 0 : 1}]
     }
+    set half_net [dict get $half_nets $half]
+    set sinks [dict get $columns $column]
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+    set tap_net [place_clock_buffer $trunk_cell ${clock}_regs_$column $cx $cy $half_net]
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend ::meq_register_nets ${clock}_regs_$column
+    incr taps
   }
   utl::info FLW 806 [format "clock trunk %s: root at %.1f %.1f um, 8 lane pins; %d top sinks in %d columns" \
     $clock $mean $y [llength $others] $taps]

@@ -210,12 +210,19 @@ foreach clock $clocks {
   }]
   dict set branches "$clock lanes" [list ${clock}_trunk_buf $probe $offset]
 
-  # the top's registers, a branch for each column tap of the spine
-  # (flow/meq_top/clock_trunks.tcl); delay buffers go ahead of the tap
+  # the top's registers, a branch for each column tap of the spine, over
+  # the lanes and in the SRAM channels (flow/meq_top/clock_trunks.tcl); delay
+  # buffers go ahead of the tap
+  set column_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp "^${clock}_regs_(\\d+)\$" [$net getName]]} {
+      lappend column_nets [$net getName]
+    }
+  }
   set columns 0
-  for {set column 0} {$column < 8} {incr column} {
-    set net [[ord::get_db_block] findNet ${clock}_regs_$column]
-    if {$net eq "NULL"} continue
+  foreach net_name [lsort -dictionary $column_nets] {
+    regexp {(\d+)$} $net_name -> column
+    set net [[ord::get_db_block] findNet $net_name]
     set pins [tree_sinks $net]
     if {![llength $pins]} {
       utl::error FLW 817 "clock balance: no registers below ${clock}_regs_$column"

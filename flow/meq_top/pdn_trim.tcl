@@ -1,5 +1,5 @@
 # After the power grid (POST_PDN_TCL): the lanes' pin strip keeps no supply
-# metal on M5 and M6 and no supply via.
+# metal on M5 and M6 and no supply via, and no via stays on a strap's end.
 #
 # Each lane has 334 signal pins on M5 along its top edge, 0.144 um apart; the
 # grid's M5 straps, a pair every 5.4 um, ran down to that edge and left 18 of
@@ -80,6 +80,35 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 533 [format "pdn trim: strip %.3f to %.3f um, %d M5 and M6 shapes cut, %d vias removed" \
   [expr {double($strip_bottom) / $dbu}] [expr {double($strip_top) / $dbu}] $cut $removed]
+
+# Vias on the end of a strap: where an M7 strap of the top grid starts at a
+# lane's edge 30 nm inside an M8 strap, pdngen draws a V7 via 30 nm tall,
+# which does not lie inside its metals. A via whose landing on either metal
+# is narrower than that layer's minimum width is removed; the strap keeps
+# its other vias.
+set slivers 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      foreach via_box [$via getBoxes] {
+        set layer [$via_box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} continue
+        set narrow [expr {min([$via_box xMax] - [$via_box xMin], [$via_box yMax] - [$via_box yMin])}]
+        if {$narrow < [$layer getWidth]} {
+          odb::dbSBox_destroy $box
+          incr slivers
+          break
+        }
+      }
+    }
+  }
+}
+utl::info FLW 535 "pdn trim: $slivers vias on strap ends removed"
 
 # what the cut left without a via, within 3 um of the strip
 lassign [remove_unjoined_supply [expr {$strip_bottom - round(3.0 * $dbu)}] \
