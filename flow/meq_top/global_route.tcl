@@ -1,6 +1,18 @@
 # before global routing: a buffer at every switching port, as in the lane
 source flow/common/port_buffers.tcl
 
+# Clock nets on M5 to M7, routed ahead of every other net
+# (flow/meq_top/clock_routes.tcl): the stage's first, full global route is
+# followed by a second one that routes the clock nets above the leaves first.
+source flow/meq_top/clock_routes.tcl
+rename ::global_route ::global_route_stock
+proc ::global_route {args} {
+  ::global_route_stock {*}$args
+  if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+    meq_clock_routes_first
+  }
+}
+
 # Repair after global routing mends setup only, with both corners loaded, and
 # stops after a bounded number of iterations. Hold is left to the one-corner
 # sessions after the tree and after routing (flow/common/hold_repair.tcl,
@@ -9,4 +21,13 @@ source flow/common/port_buffers.tcl
 rename ::repair_timing_helper ::repair_timing_helper_unbounded
 proc ::repair_timing_helper {args} {
   ::repair_timing_helper_unbounded -setup -max_iterations 300 {*}$args
+}
+
+# The clock branches are balanced again with the global routes' parasitics
+# (flow/meq_top/clock_balance_grt.tcl) right before the stage's first repair,
+# which the stock stage runs once the routes' parasitics are estimated.
+rename ::repair_design_helper ::repair_design_helper_stock
+proc ::repair_design_helper {args} {
+  source flow/meq_top/clock_balance_grt.tcl
+  ::repair_design_helper_stock {*}$args
 }
