@@ -790,12 +790,18 @@ Level    IR budget   Grid
 ======== =========== =====================================================
 Lane     1.0%        M1 and M2 rails, M5 and M6 straps, power pins on M6
 Top      2.0%        M8 and M9 mesh fed at modeled bump sites on M9, M7
-                     straps over the lanes only, straps over each SRAM to
-                     its M4 pins, rails and straps under the top's cells
+                     straps to the lanes' M6 pins and, at twice their
+                     pitch, to the M6 straps of the top's cells, straps over
+                     each SRAM to its M4 pins, rails and straps under the
+                     top's cells
 ======== =========== =====================================================
 
 The mesh is fed only at the bump sites, not over all its straps. The M7
-straps drop onto the lanes' M6 pins. Each SRAM is counted at 3 mW. The
+straps drop onto the lanes' M6 pins and onto the M6 straps where the top's
+cells stand. M6 and M8 run the same way, so the top's cells cannot be fed
+from M8 without M7: a stack of vias from M5 to M8 under the M8 straps, which
+the first routed tops had, draws M6 and M7 landings wider than M6's maximum
+width of 0.64 um. Each SRAM is counted at 3 mW. The
 power of the logic comes from the activity of the sustained workload run of
 the top testbench.
 
@@ -832,16 +838,26 @@ so every lane pin sees the same buffers and wire lengths. Gates and trunk
 cells are SLVT, which keeps the lanes' register arrival (pin arrival plus the
 lane's own 228 to 239 ps) under the 520 ps target at the slow corner. The
 register branch is a spine of the same depth to the top's own registers,
-which are split into eight columns, one over each lane: a buffer at the gate,
-a root over the row's centre, a buffer for each half of the row and a tap at
-the centre of each column's registers. The tree builder builds a tree below
-each tap and nothing else; one tree over the whole 600 um band had put leaves
-120 um from their parents. Each SRAM's clock pin gets a buffer of its own
+which are split into eight columns, one over each lane, and one group for
+each channel between two SRAMs: a buffer at the gate, a root over the row's
+centre, a buffer for each half of the row and a tap at the centre of each
+column's or channel's registers. The tree builder builds a tree below each
+tap and nothing else; one tree over the whole 600 um band had put leaves
+120 um from their parents, and columns that held two record channels had
+leaves across the SRAMs between them. Each SRAM's clock pin gets a buffer of its own
 beside it, fed from the input of the nearest leaf buffer of the ``clk_qtr``
 register tree. Delay buffers then go in ahead of each lane trunk and each
 column tap until the mean register arrival of each branch, a lane branch
 counted as its pin arrival plus the lane's own mean insertion delay, is
 nearest to 520 ps at the slow corner.
+
+The clock nets above the leaves are routed ahead of every other net, on M5 to
+M7, so that the trunks keep their straight paths along the band: routed
+together with the rest, the global router took the trunks' east halves round
+the crowded east end of the band, and the lanes behind them got their clock
+over 100 ps late. Once the global routes stand, the balance is made again on
+their parasitics, with delay buffers ahead of each pair of lanes and each
+column and channel tap, and hold is repaired on them before detailed routing.
 
 The crossing register pairs are the following. In the top each pair sits side
 by side on branches balanced together.
