@@ -1,6 +1,5 @@
 # Top clock balance again at global routing, with the global routes'
-# parasitics (flow/meq_top/global_route.tcl runs it ahead of the stage's
-# repair).
+# parasitics (sourced by flow/meq_top/clock_balance_session.tcl).
 #
 # The tree step (flow/meq_top/cts.tcl) balances the branches on placement
 # estimates. Routed, the branches came apart: the top's clk_core registers

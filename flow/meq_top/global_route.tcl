@@ -22,12 +22,3 @@ rename ::repair_timing_helper ::repair_timing_helper_unbounded
 proc ::repair_timing_helper {args} {
   ::repair_timing_helper_unbounded -setup -max_iterations 300 {*}$args
 }
-
-# The clock branches are balanced again with the global routes' parasitics
-# (flow/meq_top/clock_balance_grt.tcl) right before the stage's first repair,
-# which the stock stage runs once the routes' parasitics are estimated.
-rename ::repair_design_helper ::repair_design_helper_stock
-proc ::repair_design_helper {args} {
-  source flow/meq_top/clock_balance_grt.tcl
-  ::repair_design_helper_stock {*}$args
-}

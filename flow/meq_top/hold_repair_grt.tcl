@@ -12,7 +12,8 @@
 # every net.
 #
 # HOLD_IN and HOLD_OUT name the databases in the results folder; the
-# constraints are the flow's (HOLD_SDC), read with the built tree.
+# constraints are the flow's (HOLD_SDC), read with the built tree. With
+# HOLD_SETUP = 1 the session repairs setup before hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 904 "hold repair at global route: one corner a session, CORNERS is '$::env(CORNERS)'"
@@ -41,6 +42,11 @@ hold_summary before
 set before [llength [[ord::get_db_block] getInsts]]
 source flow/common/clock_hold.tcl
 hold_clock_tree 1
+# the slow session repairs setup first (HOLD_SETUP = 1): the balance moved
+# the clock branches after the stage's own setup repair
+if {[info exists ::env(HOLD_SETUP)] && $::env(HOLD_SETUP)} {
+  repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement

@@ -87,16 +87,20 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_INSERTION) flow/
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-# global route with the clock balance made again on its parasitics, then
-# hold repair on them with one corner a session, fast first
+# global route (the clock nets first), the clock balance made again on its
+# parasitics in a session of its own, then hold repair on them with one
+# corner a session, fast first, and setup with the slow one
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/common/port_buffers.tcl flow/meq_top/global_route.tcl \
-  flow/meq_top/clock_balance_grt.tcl flow/meq_top/hold_repair_grt.tcl
+  flow/meq_top/clock_routes.tcl flow/meq_top/clock_balance_session.tcl flow/meq_top/clock_balance_grt.tcl \
+  flow/meq_top/hold_repair_grt.tcl
 	$(TOP_ROUTE) do-grt
-	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_balanced.odb
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_stage.odb
+	$(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/clock_balance_session.tcl RUN_LOG_NAME_STEM=5_1_balance \
+	  BALANCE_IN=5_1_grt_stage.odb BALANCE_OUT=5_1_grt_balanced.odb
 	$(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/hold_repair_grt.tcl RUN_LOG_NAME_STEM=5_1_hold_fast CORNERS=fast \
 	  HOLD_IN=5_1_grt_balanced.odb HOLD_OUT=5_1_grt_hold_fast.odb HOLD_SDC=constraints/meq_top.flow.sdc
 	$(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/hold_repair_grt.tcl RUN_LOG_NAME_STEM=5_1_hold_slow CORNERS=slow \
-	  HOLD_IN=5_1_grt_hold_fast.odb HOLD_OUT=5_1_grt_hold_slow.odb HOLD_SDC=constraints/meq_top.flow.sdc
+	  HOLD_SETUP=1 HOLD_IN=5_1_grt_hold_fast.odb HOLD_OUT=5_1_grt_hold_slow.odb HOLD_SDC=constraints/meq_top.flow.sdc
 	cp $(TOP_RESULTS)/5_1_grt_hold_slow.odb $@
 
 top-route: $(TOP_RESULTS)/5_route.odb
