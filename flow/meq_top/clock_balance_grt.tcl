@@ -96,8 +96,10 @@ proc meq_balance::add_pad {site} {
   set block [ord::get_db_block]
   set names [dict get $pads $site names]
   set inst [$block findInst [dict get $pads $site buffer]]
+  # the net takes the name, the cell the name with _buf, since a netlist
+  # cannot give a net and an instance one name
   set name ${site}_gr_delay_[llength $names]
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] $name]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] ${name}_buf]
   $pad setLocation {*}[$inst getLocation]
   $pad setPlacementStatus PLACED
   set input [$inst findITerm A]
@@ -107,7 +109,7 @@ proc meq_balance::add_pad {site} {
   $input disconnect
   $input connect $net
   [$pad findITerm Y] connect $net
-  dict set pads $site names [linsert $names end $name]
+  dict set pads $site names [linsert $names end ${name}_buf]
 }
 
 # the last delay buffer added at a site
