@@ -71,7 +71,11 @@ been made yet.
        both corners; not met there (``clk_core`` registers up to 612.9 ps
        at SS, lanes 4 to 7 about 64 ps after lanes 0 to 3 behind detoured
        trunks, ``clk_half`` to ``clk_core`` pairs +81.1 ps); the first
-       table, ``runs/flat_top_1``, had 637.9 ps and +95.5 ps
+       table, ``runs/flat_top_1``, had 637.9 ps and +95.5 ps. The routed
+       top of ``runs/top_route_3`` has straight trunks (clock nets routed
+       first) and its branches balanced on the global routes: the lane pairs
+       of each clock within 1.2 ps, every branch within 506.0 to 533.4 ps;
+       its flat table is still to be made
    * - R6
      - Three full-scale products (NTAPS 3) reach 12,582,912, above the 24-bit
        maximum, so the lane's partial sum wrapped and flipped the sign of
@@ -100,7 +104,8 @@ been made yet.
        passes); ``runs/signoff_top_2`` (top, sdc and constrained pass,
        slack not met: setup -16.0 ps on ``pb_valid[0]`` into lane 0, hold
        -51.9 ps at FF; ``runs/signoff_top_1`` had -121.3 ps on the scan
-       ports)
+       ports); ``runs/signoff_top_3`` (top: setup +13.0 ps, port skew
+       13.3 ps, hold -7.2 ps at FF, not met)
    * - R9
      - At ``NTAPS`` 4 twelve snapshots need 288 SRAM words, more than 256.
      - minor

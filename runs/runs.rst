@@ -25,6 +25,9 @@ top_route_1   top      2      6_final     -121.3    -437    -49.4     0      293
 top_place_6   top      2      3_place     -66.1     -5,101  +40.5     n/a    n/a       87,922
 top_cts_4     top      2      4_cts       +10.6     0       +14.8     n/a    n/a       n/a
 top_route_2   top      2      6_final     -16.0     -61     -51.9     0      0         127,135
+top_place_7   top      2      3_place     +5.7      0       +40.6     n/a    n/a       87,923
+top_cts_5     top      2      4_cts       +0.1      0       +11.3     n/a    n/a       n/a
+top_route_3   top      2      6_final     +13.0     0       -7.2      0      0         127,135
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
@@ -32,9 +35,9 @@ worse of SS and FF. The clock-tree runs' figures are the repair's own, with
 estimated parasitics; top_cts_1 was stopped before it wrote its database,
 top_cts_2 and top_cts_3 give setup at the slow corner alone (top_cts_2 from
 the slow hold session, top_cts_3 from a session of its own) and hold after
-the one-corner hold repair; top_cts_3's overflow is its global route's; top_cts_4 gives setup from its
-slow hold session and hold from its fast one.
-top_route_1's and top_route_2's slack is sign-off's (runs/signoff_top_1,
-runs/signoff_top_2; TNS is the sum of the failing setup endpoints), its DRC
+the one-corner hold repair; top_cts_3's overflow is its global route's; top_cts_4 and top_cts_5 give setup from their
+slow hold session and hold from their fast one.
+top_route_1's, top_route_2's and top_route_3's slack is sign-off's
+(runs/signoff_top_1, runs/signoff_top_2, runs/signoff_top_3; TNS is the sum of the failing setup endpoints), its DRC
 count the detailed router's, its area the die's. The top's overflow is from a global route of its placed
 database; its area includes the lanes and SRAMs.
