@@ -33,7 +33,7 @@ and are removed):
   ``clk_core`` (68.6 ps before), 6.0 ps for ``clk_half``, 6.8 ps for
   ``clk_qtr``; mean register arrival 515.5, 523.0 and 529.5 ps at SS for
   ``clk_core``, ``clk_half`` and ``clk_qtr`` (design target 520 ps);
-  skew within a clock 78.5 ps;
+  sign-off's clock skew figure 78.5 ps;
 * record: the top's figures had not been recorded.
 
 Slack: setup met, +13.0 ps at SS (-16.0 ps in ``runs/signoff_top_2``); hold
@@ -43,8 +43,11 @@ endpoints before); the slow and typical corners meet hold.
 
 Electrical, new: signal slew over 320 ps on 38 pins at SS
 (``u_tapmgr/_2235_/Y`` 533 ps, a ``u_combine`` net into 24 gate inputs at
-about 400 ps) and on 23 at TT and FF. Not yet traced; no repair of the
-design limits runs after the global-route stage's own, and the balance and
-hold sessions after that stage changed the netlist.
+about 400 ps) and on 23 at TT and FF. Read from the routed database
+(6_final.odb, pins and drivers): ``tap_wdata[10]``, ``[13]`` and ``[15]`` are
+each driven by one INVx4 in ``u_tapmgr`` to the eight lanes over 655 um of
+pin span without a repeater, and the ``u_combine`` net comes from a BUFx3
+into 24 loads. Why the routed slews exceed the global-route stage's estimate
+this much has not been traced.
 
 drc: see below.

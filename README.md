@@ -105,12 +105,14 @@ In short:
   (hold ECO on the routed database, one corner a session) is to mend it; it has not yet
   written a database on any routed top (on the routed top of `runs/top_route_2` its first
   detailed-route pass took 43 minutes on four threads and left 699 violations).
-- Electrical (`runs/signoff_top_3`, new): signal slew over 320 ps on 38 pins at SS
-  (`u_tapmgr/_2235_/Y` 533 ps, a `u_combine` net into 24 gate inputs at about 400 ps) and
-  on 23 at TT and FF. Not yet traced; no repair of the design limits runs after the
-  global-route stage's own, and the clock balance and hold sessions after it changed the
-  netlist. An ECO with `repair_design` on the routed database (`ECO_MAX_WIRE` of
-  `make top-eco`, or a slew repair step) is to mend it.
+- Electrical (`runs/signoff_top_3`, new): signal slew over 320 ps on 38 pins at SS and on
+  23 at TT and FF. Read from the routed database: `tap_wdata[10]`, `[13]` and `[15]` are
+  each driven by one INVx4 in `u_tapmgr` to the eight lanes over 655 um without a
+  repeater (533 ps at SS), and a BUFx3 of `u_combine` drives 24 gate inputs (about 400 ps).
+  The global-route stage's `repair_design` left them on its estimate; why the routed
+  slews came out so much higher in this run than in `runs/top_route_2` (where electrical
+  passed) has not been traced. An ECO with `repair_design` on the routed database
+  (`ECO_MAX_WIRE` of `make top-eco`, or a slew repair step) is to mend it.
 - DRC of the top: the grid's M5-to-M8 via stacks that broke M6.W.2 and V7.M7.EN.1 in
   `runs/signoff_top_2` are replaced by M7 straps (commit `e1419eb`; a KLayout probe of the
   grid with the platform's deck on four windows before the run found neither rule). Sign-off's
