@@ -62,3 +62,12 @@ between SRAM pairs 10.8 um, lane to SRAM 11.988 um (limit 12 um)
 (``measure.txt``); all 36 scan chains flush (27,077 flip-flops, 1,173 shift
 cycles; ``scan_flush.txt``). ``top_final.png``: the routed top, cells
 coloured by unit. Sign-off of this database: ``runs/signoff_top_3``.
+
+After the final stage, a ``make top-final-picture`` started the
+global-route stage again, since its inputs (the hooks committed during this
+run) were newer than its database; it was stopped. It had overwritten the
+stage's log and ``5_1_grt_stage.odb`` (both in ``build/``, not used by the
+routed database) and removed ``5_1_grt.odb``, which was restored from
+``5_1_grt_hold_slow.odb``, its source. The routed and final files were not
+touched; the figures above were read before. The picture was then made with
+the flow's ``run`` target directly.
