@@ -75,7 +75,9 @@ been made yet.
        top of ``runs/top_route_3`` has straight trunks (clock nets routed
        first) and its branches balanced on the global routes: the lane pairs
        of each clock within 1.2 ps, every branch within 506.0 to 533.4 ps;
-       its flat table is still to be made
+       its flat table, ``runs/flat_top_3``, meets every limit: latest
+       ``clk_core`` register 529.6 ps at SS, crossing pairs within -22.6 to
+       +30.3 ps
    * - R6
      - Three full-scale products (NTAPS 3) reach 12,582,912, above the 24-bit
        maximum, so the lane's partial sum wrapped and flipped the sign of

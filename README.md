@@ -25,24 +25,23 @@ so that the trunks keep their straight paths, and the clock branches are balance
 the global routes (`runs/top_route_3`). It is routed without a detailed-route violation,
 with GDS. Its sign-off (`runs/signoff_top_3`, in runs side by side) passes 21 groups plus
 gate-level simulation and LVS; the grid, IR drop (1.07%), clock slew (29.2 ps), port skew
-(13.3 ps) and setup (+13.0 ps) now pass. Open: hold -7.2 ps at FF (35 endpoints), signal
-slew on 38 pins (electrical, new in this run) and DRC, whose run on this GDS had not
-finished when this was written. The RTL is frozen at commit `2d52b17` (`doc/plan.rst`, RTL freeze).
+(13.3 ps) and setup (+13.0 ps) now pass, and flat timing of both levels meets every limit
+of the hand-off clock table (`runs/flat_top_3`). Open: hold at FF (-7.2 ps at sign-off,
+-14.4 ps in flat timing inside the lanes), signal slew on 38 pins (electrical, new in this
+run) and DRC, whose run on this GDS had not finished when this was written. The RTL is frozen at commit `2d52b17` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 Lane figures come from the RTL of commit `0cf4e83` (the lane's RTL has not changed since)
 and the flow of `69749aa`; top figures from the RTL of `2d52b17` and the flow of `e1419eb`
-(placement and clock tree) and `4a58a62` (global route on), as each run record says;
-flat timing figures are from `runs/flat_top_2` (the previous routed top) until that table
-is made again. Figures of the flow's own timing are not sign-off
+(placement and clock tree) and `4a58a62` (global route on), as each run record says. Figures of the flow's own timing are not sign-off
 figures.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lane sign-off | `SIGNOFF PASS` in both modes | PASS, 26 checks | `runs/signoff_lane_2` |
 | Lane timing | 1.0 GHz at SS (0.63 V, 100 C), hold at SS and FF | sign-off: setup +39.7 ps, hold +11.7 ps | `runs/signoff_lane_2` |
-| Top timing | as the lane | sign-off on the routed top: setup +13.0 ps (SS), hold -7.2 ps (FF, 35 endpoints); flat (previous routed top): setup -0.6 ps, hold -52.7 ps | `runs/signoff_top_3`, `runs/flat_top_2` |
+| Top timing | as the lane | sign-off on the routed top: setup +13.0 ps (SS), hold -7.2 ps (FF, 35 endpoints); flat: setup and hold met at SS, hold -14.4 ps at FF (356 endpoints, the lanes' tap hand-off) | `runs/signoff_top_3`, `runs/flat_top_3` |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | top bench `+test=workload` (sign-off bench check) |
 | Adaptation loop | at most 10 `clk_qtr` cycles (40 `clk_core`) | 29 `clk_core` cycles by design; 30 measured at the ports | `doc/plan.rst`, Adaptation loop; top bench `+test=workload` |
 | Lane cells | about 27,000 placed | 41,701 at NTAPS 2 (53,900 synthesized at NTAPS 3, so 2 is nearest) | `runs/lane_route_3`, `runs/lane_place_1` |
@@ -50,8 +49,8 @@ figures.
 | Lane floorplan | 58%, twice as tall as wide, M1-M6 | 58.6% routed (58.2% without taps); 69.39 x 138.78 um; signals on M2-M6 | `scripts/measure.tcl` on `runs/lane_route_3` |
 | Top channels | at most 12 um; M1-M7 signals, M8-M9 power | widest channel 11.988 um; die 605.2 x 210.1 um; global route without overflow, detailed route without violation | `runs/top_place_7`, `runs/top_route_3` |
 | SLVT share | at most 35% of cells | lane 28.6%, routed top 22.2% (6,985 of 31,427) | `runs/lane_route_3`, `runs/top_route_3` |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top branches balanced on the global routes at 506.0 to 533.4 ps (target 520); sign-off of the routed top (lanes as Liberty views): mean register arrival 515.5, 523.0 and 529.5 ps at SS for `clk_core`, `clk_half`, `clk_qtr`; flat timing of this top not yet made (previous routed top: `clk_core` 494.9 to 612.9 ps at SS, not met) | `runs/lane_route_3`, `runs/top_route_3`, `runs/signoff_top_3`, `runs/flat_top_2` |
-| Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); top, on the global routes: the four lane pairs of each clock within 1.2 ps before balancing, every branch within 27.4 ps after; sign-off: port skew 13.3 ps (`clk_core`, SS), clock skew figure 78.5 ps; flat timing of this top not yet made (previous routed top: 118.0 ps in `clk_core`, crossing pairs up to +81.1 ps, not met) | `runs/lane_route_3`, `runs/top_route_3`, `runs/signoff_top_3`, `runs/flat_top_2` |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided; plan 520 ps | lane alone 228 to 239 ps mean; top branches balanced on the global routes at 506.0 to 533.4 ps (target 520); flat, routed: latest register 529.6 ps (`clk_core`), 556.7 ps (`clk_half`), 556.1 ps (`clk_qtr`) at SS, mean 510.1, 502.2 and 513.1 ps; met | `runs/lane_route_3`, `runs/top_route_3`, `runs/flat_top_3` |
+| Skew | 100 ps in a clock, 60 ps at crossing pairs | lane alone: 20.6 ps in `clk_core`, crossing pairs within 18.2 ps (SS); flat, routed top: 35.8, 71.6 and 55.0 ps within `clk_core`, `clk_half`, `clk_qtr` at SS; crossing pairs within -22.6 to +30.3 ps (SS) and -14.0 to +20.8 ps (FF); met (design target 35 ps at crossings met too) | `runs/lane_route_3`, `runs/flat_top_3` |
 | Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes sign-off's IR check; top: VDD 1.07%, VSS 1.04% (bump feed points) | `runs/signoff_lane_2`, `runs/signoff_top_3` |
 | Scan | four chains a lane, four in the top, flushed | lane: 1013, 1013, 239, 776 flops, flush passes; routed top: all 36 chains (27,077 flip-flops, top chains 864, 865, 273, 747) flush | `scripts/scan_flush.py`, `runs/top_route_3` |
 | Reset | no control output unknown after reset | four-state simulation passes at both levels (RTL) | `scripts/reset_sim.sh` |
@@ -118,10 +117,12 @@ In short:
   grid with the platform's deck on four windows before the run found neither rule). Sign-off's
   drc on the GDS of `runs/top_route_3` (269 windows on eight jobs) had not finished when
   this was written.
-- Flat timing and the hand-off clock table (`doc/clock_table.rst`) are from the previous
-  routed top (`runs/flat_top_2`), not met there; they are to be made again on
-  `runs/top_route_3`, whose trunks are straight and whose branches are balanced on the
-  global routes.
+- Flat hold at FF (`runs/flat_top_3`): -14.4 ps on 356 `clk_qtr` to `clk_core`
+  endpoints inside the lanes (the tap hand-off), besides the top's -7.2 ps above. In every
+  lane `clk_core` arrives 3 to 10 ps after `clk_qtr` at FF, since the top's balance is
+  made at SS; the lane's own margin on that hand-off (+11.7 ps) does not cover it. The
+  hand-off clock table (`doc/clock_table.rst`) meets every limit. Sign-off of the top reads
+  the lanes' timing views and does not see these paths.
 - The top's own placed cells, 31,427 routed, pass the ceiling of 30,000 (2,286 hold buffers
   and 169 balance buffers; the sign-off size check reads the synthesized 26,210 cells and
   passes). The lane (41,701 against the planned 27,000) and the top (against 15,000) stay
