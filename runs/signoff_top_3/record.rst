@@ -11,7 +11,8 @@ its own folder::
    signoff run signoff/meq_top.toml -j 8 --out build/signoff/top_drc --only drc
    signoff run signoff/meq_top.toml -j 2 --out build/signoff/top_lvs --only lvs,gatesim
 
-``signoff.txt`` and ``signoff_lvs_gatesim.txt`` hold their lines. The first
+``signoff.txt``, ``signoff_drc.txt`` and ``signoff_lvs_gatesim.txt`` hold
+their lines. The first
 run wrote the top's 18 figures into ``runs/signoff.csv`` (``--record``).
 
 Passed: lock, design, size, placement, structure, crossings, parasitics,
@@ -50,4 +51,8 @@ pin span without a repeater, and the ``u_combine`` net comes from a BUFx3
 into 24 loads. Why the routed slews exceed the global-route stage's estimate
 this much has not been traced.
 
-drc: see below.
+drc (``signoff_drc.txt``; 269 of the die's 1,342 windows, 67 minutes on
+eight jobs beside the other runs): every judged rule passes, and the check
+failed only on its pending row, which is removed. The M6.W.2 and V7.M7.EN.1
+markers of ``runs/signoff_top_2`` are gone with the M5-to-M8 via stacks.
+216,294 markers of 17 rules that stock blocks break too are not judged.

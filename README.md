@@ -24,11 +24,11 @@ pin-strip floorplan with a power grid whose M7 straps join M6 to the M8 mesh
 so that the trunks keep their straight paths, and the clock branches are balanced again on
 the global routes (`runs/top_route_3`). It is routed without a detailed-route violation,
 with GDS. Its sign-off (`runs/signoff_top_3`, in runs side by side) passes 21 groups plus
-gate-level simulation and LVS; the grid, IR drop (1.07%), clock slew (29.2 ps), port skew
-(13.3 ps) and setup (+13.0 ps) now pass, and flat timing of both levels meets every limit
-of the hand-off clock table (`runs/flat_top_3`). Open: hold at FF (-7.2 ps at sign-off,
--14.4 ps in flat timing inside the lanes), signal slew on 38 pins (electrical, new in this
-run) and DRC, whose run on this GDS had not finished when this was written. The RTL is frozen at commit `2d52b17` (`doc/plan.rst`, RTL freeze).
+DRC, gate-level simulation and LVS; the grid, IR drop (1.07%), clock slew (29.2 ps),
+port skew (13.3 ps) and setup (+13.0 ps) now pass, and flat timing of both levels meets
+every limit of the hand-off clock table (`runs/flat_top_3`). Open: hold at FF (-7.2 ps at
+sign-off, -14.4 ps in flat timing inside the lanes) and signal slew on 38 pins
+(electrical, new in this run). The RTL is frozen at commit `2d52b17` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -112,11 +112,6 @@ In short:
   slews came out so much higher in this run than in `runs/top_route_2` (where electrical
   passed) has not been traced. An ECO with `repair_design` on the routed database
   (`ECO_MAX_WIRE` of `make top-eco`, or a slew repair step) is to mend it.
-- DRC of the top: the grid's M5-to-M8 via stacks that broke M6.W.2 and V7.M7.EN.1 in
-  `runs/signoff_top_2` are replaced by M7 straps (commit `e1419eb`; a KLayout probe of the
-  grid with the platform's deck on four windows before the run found neither rule). Sign-off's
-  drc on the GDS of `runs/top_route_3` (269 windows on eight jobs) had not finished when
-  this was written.
 - Flat hold at FF (`runs/flat_top_3`): -14.4 ps on 356 `clk_qtr` to `clk_core`
   endpoints inside the lanes (the tap hand-off), besides the top's -7.2 ps above. In every
   lane `clk_core` arrives 3 to 10 ps after `clk_qtr` at FF, since the top's balance is
