@@ -9,6 +9,22 @@ set_clock_uncertainty -setup 60 [get_clocks clk_half]
 set_clock_uncertainty -setup 120 [get_clocks clk_qtr]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Between two of the lane's clocks the top's distribution adds its budget at
+# the lane's pins (constraints/meq_lane.clock_budget.tcl): the setup figure on
+# top of the capture clock's 3%, the hold figure on top of the 8 ps.
+source constraints/meq_lane.clock_budget.tcl
+set budget_corner [meq_lane_budget_corner]
+set setup_uncertainty {clk_core 30 clk_half 60 clk_qtr 120}
+foreach launch {clk_core clk_half clk_qtr} {
+  foreach capture {clk_core clk_half clk_qtr} {
+    if {$launch eq $capture} continue
+    lassign [meq_lane_clock_budget $budget_corner $launch $capture] setup_budget hold_budget
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+      -setup [expr {[dict get $setup_uncertainty $capture] + $setup_budget}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $hold_budget}]
+  }
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -194,3 +194,37 @@ been made yet.
        combiner detects unequal ``ps_valid``, suppresses ``eq_valid`` and
        flags an error until restart.
      - ``meq_top_tb +test=mismatch``
+
+Found after layout
+------------------
+
+Case L1 was found in flat timing of the routed top, after the plan's review
+above. It is a fault of the plan's clock budget at the lane boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The lane's constraints created its three clocks at its pins as if
+       they arrived together. In the top they part at the clock generator's
+       gates, so every check between two of them inside a lane also carries
+       the offset of their arrivals at the pins and the derate on each own
+       path (up to 39.2 ps of hold at FF on ``clk_qtr`` to ``clk_core``).
+       Flat timing of the routed top failed hold at FF by 14.4 ps on 356
+       tap hand-off endpoints (``u_adapt`` accumulators into ``u_tap_xfer``
+       coefficients, ``runs/flat_top_3``), which the top's sign-off, reading
+       the lane's timing views, could not see.
+     - serious
+     - A budget for each ordered pair of the lane's clocks and each corner
+       (design plan, Clock tree, Budget at the lane pins), added to the
+       lane's inter-clock uncertainty, and a check of the top's side at
+       every lane's pins (``scripts/lane_clock_budget.tcl``).
+     - The lane's sign-off, the budget check and flat timing of the routed
+       top with no failing endpoint in any clock pair at SS and FF (later
+       runs)
