@@ -4,10 +4,14 @@ include = "signoff/meq_lane.limits.toml"
 related_clocks = [["clk_core", "clk_half", "clk_qtr"]]
 design = "designs/meq_lane.json"
 
+# the flow's work folder (-D lane=... to judge another build)
+[vars]
+lane = "build/flow/meq_lane"
+
 [files]
-synth = "build/flow/meq_lane/results/asap7/meq_lane/base/1_2_yosys.v"
-odb = "build/flow/meq_lane/results/asap7/meq_lane/base/6_final.odb"
-gds = "build/flow/meq_lane/results/asap7/meq_lane/base/6_final.gds"
+synth = "$lane/results/asap7/meq_lane/base/1_2_yosys.v"
+odb = "$lane/results/asap7/meq_lane/base/6_final.odb"
+gds = "$lane/results/asap7/meq_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -7,10 +7,16 @@ design = "designs/meq_top.json"
 # four times the default
 patience = 4
 
+# the flow's work folders of the two levels (-D top=... or lane=... to judge
+# another build)
+[vars]
+top = "build/flow/meq_top"
+lane = "build/flow/meq_lane"
+
 [files]
-synth = "build/flow/meq_top/results/asap7/meq_top/base/1_2_yosys.v"
-odb = "build/flow/meq_top/results/asap7/meq_top/base/6_final.odb"
-gds = "build/flow/meq_top/results/asap7/meq_top/base/6_final.gds"
+synth = "$top/results/asap7/meq_top/base/1_2_yosys.v"
+odb = "$top/results/asap7/meq_top/base/6_final.odb"
+gds = "$top/results/asap7/meq_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,9 +32,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "meq_lane"
-lef = "build/flow/meq_lane/results/asap7/meq_lane/base/meq_lane.lef"
-gds = "build/flow/meq_lane/results/asap7/meq_lane/base/6_final.gds"
-lib = { slow = "build/flow/meq_lane/results/asap7/meq_lane/base/meq_lane_slow.lib", typical = "build/flow/meq_lane/results/asap7/meq_lane/base/meq_lane_typical.lib", fast = "build/flow/meq_lane/results/asap7/meq_lane/base/meq_lane_fast.lib" }
+lef = "$lane/results/asap7/meq_lane/base/meq_lane.lef"
+gds = "$lane/results/asap7/meq_lane/base/6_final.gds"
+lib = { slow = "$lane/results/asap7/meq_lane/base/meq_lane_slow.lib", typical = "$lane/results/asap7/meq_lane/base/meq_lane_typical.lib", fast = "$lane/results/asap7/meq_lane/base/meq_lane_fast.lib" }
 
 # The project's own budgets. div_sync comes from the chip beside the clock
 # generator; pb_ready leaves each lane 250 ps after the mean arrival and passes

@@ -13,6 +13,11 @@
 #     on the clk_qtr register tree after it (flow/meq_top/cts.tcl), so that
 #     the builder does not put them on a macro tree of their own.
 # Clock wires are estimated at M5's resistance, where the trees are routed.
+#
+# The broadcast buses' repeaters go in first (flow/meq_top/bus_repeaters.tcl),
+# so that their cells have places before the trunks are laid out.
+
+source flow/meq_top/bus_repeaters.tcl
 
 set_wire_rc -clock -layer M5
 

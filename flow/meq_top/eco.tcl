@@ -1,8 +1,9 @@
 # Timing ECO on the routed top, one corner a session (CORNERS names it).
 #
 # Reads ECO_IN from the results folder with the extracted parasitics of that
-# corner (ECO_SPEF), puts repeaters on wires longer than ECO_MAX_WIRE um (if
-# set), repairs hold (and setup, ECO_SETUP = 1) with the clock
+# corner (ECO_SPEF), repairs slew, capacitance and fanout (ECO_REPAIR_DESIGN =
+# 1; repeaters on wires longer than ECO_MAX_WIRE um if set), repairs hold (and
+# setup, ECO_SETUP = 1) with the clock
 # cells held, legalizes only the new and resized cells, destroys the wires of
 # every net whose pins changed or moved, routes them again (incremental
 # global route, then detailed route, stopped after ECO_DRT_END_ITERATION
@@ -30,6 +31,8 @@ eco_summary before
 
 set block [ord::get_db_block]
 
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # where every cell stands, and its master, before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -42,9 +45,16 @@ global_route -start_incremental
 # only new and resized cells may move: the rest are LOCKED around the
 # legalization and PLACED again after it
 hold_clock_tree 1
-# long wires, such as the scan ports' to distant lanes, get repeaters first
+# Slew, capacitance and fanout on the extracted parasitics first
+# (ECO_REPAIR_DESIGN = 1), with repeaters on wires longer than ECO_MAX_WIRE um
+# if that is set, such as the scan ports' to distant lanes.
+set design_args [list -slew_margin $::env(SLEW_MARGIN) -verbose]
 if {[info exists ::env(ECO_MAX_WIRE)] && $::env(ECO_MAX_WIRE) > 0} {
-  repair_design -max_wire_length $::env(ECO_MAX_WIRE) -slew_margin $::env(SLEW_MARGIN) -verbose
+  lappend design_args -max_wire_length $::env(ECO_MAX_WIRE)
+}
+if {([info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)) \
+  || ([info exists ::env(ECO_MAX_WIRE)] && $::env(ECO_MAX_WIRE) > 0)} {
+  repair_design {*}$design_args
 }
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose
@@ -92,6 +102,7 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 954 "eco: $added cells added, [dict size $touched] nets to route again"
+eco_summary "after repair (parasitics of the new nets estimated)"
 global_route -end_incremental
 
 # the routing layers stand in the database since the floorplan stage

@@ -42,9 +42,14 @@ hold_summary before
 set before [llength [[ord::get_db_block] getInsts]]
 source flow/common/clock_hold.tcl
 hold_clock_tree 1
-# the slow session repairs setup first (HOLD_SETUP = 1): the balance moved
-# the clock branches after the stage's own setup repair
+# The slow session is the last of the stage, and detailed routing follows
+# its global routes. It repairs slew, capacitance and fanout on them first
+# (HOLD_SETUP = 1): the stage's own repair_design ran on the stage's first
+# routes, and its misses on these routes reached sign-off (runs/signoff_top_3,
+# electrical). It then repairs setup: the balance moved the clock branches
+# after the stage's own setup repair.
 if {[info exists ::env(HOLD_SETUP)] && $::env(HOLD_SETUP)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
   repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -58,5 +63,6 @@ set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 utl::info FLW 906 "hold repair at global route, $corner corner: $added cells added"
 hold_summary after
 report_worst_slack -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(RESULTS_DIR)/$::env(HOLD_OUT)
