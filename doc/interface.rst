@@ -676,23 +676,23 @@ only the SRAM windows merge by byte strobe.
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 1 while the top's
 half reset stage is inactive and their channel holds no transfer. The write
 address and write data channels are accepted independently and in either
-order. Each holds its transfer until the write response is handshaked, and
-the read address channel holds its transfer until the read data are
-handshaked. The channel's ready rises in the cycle after that handshake.
+order. Each holds its transfer until the handshake of the write response,
+and the read address channel holds its transfer until the handshake of the
+read data. The channel's ready rises in the cycle after that handshake.
 
 The slave performs one access at a time. When a complete write and a read
 wait in the same cycle, the write runs first, and the read starts in the
 cycle after the write response rises. A read that has started always
-finishes before a later write. A read whose address is handshaked at the same
-edge as the last channel of a write, or later, therefore returns the written
-value.
+finishes before a later write. A read whose address handshake falls at the
+same edge as that of the last channel of a write, or later, therefore
+returns the written value.
 
 Access timing
 -------------
 
-``H0`` is the ``clk_half`` edge at which the last of the write address and
-write data, or the read address, is handshaked. For an access that runs at
-once, the response rises as follows.
+``H0`` is the ``clk_half`` edge of the handshake of the later of the write
+address and the write data, or of the read address. For an access that runs
+at once, the response rises as follows.
 
 =================================== ====================== ===============================================
 Access                              Response rises at      Effect
@@ -710,13 +710,13 @@ command, quarter domain in reset
 =================================== ====================== ===============================================
 
 If the write address, the write data and a read address of two register
-accesses are all handshaked at ``H0``, ``axi_bvalid`` rises at ``H0+1`` and
-``axi_rvalid`` at ``H0+2``.
+accesses all complete their handshakes at ``H0``, ``axi_bvalid`` rises at
+``H0+1`` and ``axi_rvalid`` at ``H0+2``.
 
 For an SRAM window access, the register file raises the bridge request at
 ``H0+1``. The bridge starts the access at the first ``clk_qtr`` edge ``X`` at
 which the request is high and the SRAM is free at ``X`` and at ``X+1`` (see
-Requests that meet). It reads the word at ``X``, writes the merged word back
+Conflicting requests). It reads the word at ``X``, writes the merged word back
 at ``X+1`` if the access is a write, and raises its acknowledge at ``X+1``.
 The response rises at the first ``clk_half`` edge after ``X+1``, and the
 request falls at the same edge. The acknowledge falls at the next
@@ -744,8 +744,8 @@ while the top's quarter reset stage is active completes with SLVERR and has
 no effect, since the logic behind it is in reset. ``STATUS.qtr_reset`` shows
 that state.
 
-Requests that meet
-==================
+Conflicting requests
+====================
 
 ``H0`` is the handshake edge of the access, as in Access timing, and ``X`` is
 the ``clk_qtr`` edge at which the bridge would start an SRAM window access.
@@ -772,8 +772,8 @@ the ``clk_qtr`` edge at which the bridge would start an SRAM window access.
        snapshot.
    * - AXI read and write in the same cycle
      - The write is performed first. If the write's two channels and the
-       read are all handshaked at ``H0``, ``axi_bvalid`` rises at ``H0+1``
-       and ``axi_rvalid`` at ``H0+2`` for register accesses.
+       read all complete their handshakes at ``H0``, ``axi_bvalid`` rises at
+       ``H0+1`` and ``axi_rvalid`` at ``H0+2`` for register accesses.
    * - AXI write complete while a read runs
      - The read finishes first.
    * - Preset write and adaptation update on one tap

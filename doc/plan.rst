@@ -27,25 +27,38 @@ all in orientation N, as macros of the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 18 46
+   :widths: 12 16 26 14 32
 
    * - Level
      - Instances
-     - Planned placed cells
+     - Planned cells, as measured at ``NTAPS`` 2
+     - First estimate
      - Contents
    * - ``meq_lane``
      - 8 (``u_lane0`` to ``u_lane7``)
-     - 27,000 each
+     - 42,724 synthesized, 41,701 routed, each (``runs/lane_route_3``)
+     - 27,000 placed, each
      - Capture, trim, NCO mixer, crossover FIR, the lane's share of the MIMO
        equalizer, its adaptation and the tap hand-off
    * - ``meq_top``
      - 1
-     - 15,000 own cells and 10 SRAMs
+     - 26,210 synthesized, 31,427 routed own cells (``runs/top_route_3``),
+       and 10 SRAMs
+     - 15,000 own placed cells
      - Combiner, error unit, record packing and recorder, tap manager,
        AXI4-Lite slave and register file, clock generation, reset
        synchronizers
 
-The planned total is 231,000 placed cells. Both levels take the parameter
+The first estimates came before any synthesis and planned 231,000 placed
+cells in all. The measured sizes replace them as the plan. The routed engine
+has 365,035 standard cells (eight lanes of 41,701 and the top's own 31,427)
+and 10 SRAMs. The synthesized counts are those of the sign-off runs
+``runs/signoff_lane_2`` and ``runs/signoff_top_3``. Sign-off's size check
+allows a level at most 1.5 times its planned size in synthesized cells, with
+a planned size of 54,000 for the lane and 30,000 for the top in the
+specification's limits, and it passes at both levels.
+
+Both levels take the parameter
 ``NTAPS``, the number of taps of each MIMO FIR, from the package ``meq_pkg``.
 It is 2, chosen after the first synthesis (see Sizing), and 3 is the only
 other legal value. The RTL rejects any other value at elaboration. The
@@ -885,6 +898,86 @@ The tap hand-off carries 96 bits per lane at ``NTAPS`` 2 (144 at ``NTAPS`` 3)
 from ``clk_qtr`` into ``clk_core`` on the same edge relation, and its hold
 check is the tightest, since a late divided clock delays the launch. The
 matched gates and trunks remove the divider's delay from that check.
+
+Budget at the lane pins
+-----------------------
+
+The lane's functional constraints create its three clocks at its pins, each
+with phase 0 there. In the top the three clocks part at the clock generator's
+gates, and each reaches a lane's pins over its own gate, buffers and trunk:
+about 300 ps at SS and 200 ps at FF of each lane clock's path is its own. A
+check between two of the clocks inside a lane therefore carries, in the top,
+two terms that the lane alone does not see:
+
+- the offset of the two clocks' nominal arrivals at the lane's pins, which
+  the top sets so that lane and top registers of each clock reach one
+  arrival (the lane's own trees differ by up to 11 ps at SS);
+- the derate on both own paths: early on the launch side and late on the
+  capture side for hold, the other way round for setup. With the 5% cell and
+  net derates and the early and late slews, the early and late arrivals at a
+  lane pin lie 42 ps apart at SS and 26 ps apart at FF (14% and 13% of the
+  path).
+
+For a check launched by clock A and captured by clock B at lane L, with early
+and late the derated arrivals at the lane's pins, counted from the
+``clk_core`` port:
+
+============ ======================================
+Check        Extra in the top
+============ ======================================
+hold         late(B, L) - early(A, L)
+setup        late(A, L) - early(B, L)
+============ ======================================
+
+The routed top of ``runs/top_route_3``, measured by
+``scripts/lane_clock_budget.tcl`` (``runs/lane_budget_1``), gives the
+following worst figures over the eight lanes, in ps (setup / hold). With
+that top's lane and its hold margin of 11.7 ps at FF, the 39.2 ps of hold on
+``clk_qtr`` to ``clk_core`` explains the -14.4 ps of flat timing
+(``runs/flat_top_3``) on the tap hand-off.
+
+====================== =============== ===============
+Launch to capture      SS              FF
+====================== =============== ===============
+clk_core to clk_half   66.8 / 22.9     39.8 / 19.1
+clk_core to clk_qtr    57.3 / 35.7     39.2 / 20.6
+clk_half to clk_core   22.9 / 66.8     19.1 / 39.8
+clk_half to clk_qtr    37.5 / 59.7     31.6 / 33.3
+clk_qtr to clk_core    35.7 / 57.3     20.6 / 39.2
+clk_qtr to clk_half    59.7 / 37.5     33.3 / 31.6
+====================== =============== ===============
+
+The budget is these figures plus 10 ps for a rebuild of either level,
+rounded up to 5 ps, in ps (setup / hold):
+
+====================== =============== ===============
+Launch to capture      SS              FF
+====================== =============== ===============
+clk_core to clk_half   80 / 35         50 / 30
+clk_core to clk_qtr    70 / 50         50 / 35
+clk_half to clk_core   35 / 80         30 / 50
+clk_half to clk_qtr    50 / 70         45 / 45
+clk_qtr to clk_core    50 / 70         35 / 50
+clk_qtr to clk_half    70 / 50         45 / 45
+====================== =============== ===============
+
+It stands in ``constraints/meq_lane.clock_budget.tcl``. The lane's
+functional constraints add it as inter-clock uncertainty: setup on top of
+the capture clock's 3% of its period, hold on top of the specification's
+8 ps. Sign-off times one corner a session and takes that corner's figures
+(the typical corner takes the slow ones); a flow session with one corner
+loaded takes its corner's, and one with both loaded the larger of the two.
+The top's side is checked by ``scripts/lane_clock_budget.tcl`` at SS and FF
+on the routed top: every lane, every ordered pair, both checks.
+
+The lane's own checks between its clocks had, before the budget, at least
+16.5 ps of hold slack at FF (``clk_qtr`` to ``clk_core``) and at least 98 ps
+of setup slack at SS (``clk_half`` to ``clk_core``), read from the routed
+lane of ``runs/lane_route_3`` with the specification's uncertainty alone. The
+largest setup budget, 80 ps, leaves that setup met; hold is repaired to the
+budget inside the lane, where about 250 endpoints per lane lie within reach
+of it at FF. Moving the divided clocks' gates next to the lanes, so that more
+of each path is shared, is therefore not needed.
 
 Scan
 ====

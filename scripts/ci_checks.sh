@@ -37,9 +37,11 @@ signoff_run() {
 # reference model
 check model python3 -m model.test_model
 
-# function: lock, design description, benches and mutants of both levels
-check lane_function signoff_run signoff/meq_lane.toml --only lock,design,bench,mutants --out build/ci/signoff_lane_function
-check top_function signoff_run signoff/meq_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
+# function: lock, design description, benches, mutants and coverage of both levels
+check lane_function signoff_run signoff/meq_lane.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff_lane_function
+check top_function signoff_run signoff/meq_top.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff_top_function
 
 # the lane, the main partition, through global placement, with its floorplan and scan rules
 check lane_place make lane-place
