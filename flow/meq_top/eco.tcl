@@ -7,7 +7,8 @@
 # cells held, legalizes only the new and resized cells, destroys the wires of
 # every net whose pins changed or moved, routes them again (incremental
 # global route, then detailed route, stopped after ECO_DRT_END_ITERATION
-# iterations if set), fills the rows and writes ECO_OUT.
+# iterations if set; ECO_ROUTE = 0 leaves routing and fill to a later
+# session), fills the rows and writes ECO_OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/clock_hold.tcl
 if {[llength $::env(CORNERS)] != 1} {
@@ -105,13 +106,31 @@ utl::info FLW 954 "eco: $added cells added, [dict size $touched] nets to route a
 eco_summary "after repair (parasitics of the new nets estimated)"
 global_route -end_incremental
 
-# the routing layers stand in the database since the floorplan stage
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -save_guide_updates -verbose 1]
-if {[info exists ::env(ECO_DRT_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(ECO_DRT_END_ITERATION)
+# Detailed routing reroutes the whole top from its guides, about as long as
+# the route stage, so the sessions of one ECO share one: every session but
+# the last sets ECO_ROUTE = 0 and leaves its nets without wires, and the last
+# routes every signal net that has none. A session that finds none skips it.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
 }
-detailed_route {*}$route_args
-filler_placement $::env(FILL_CELLS)
+set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
+utl::info FLW 955 "eco: $unrouted signal nets without wires, detailed routing [expr {$route ? ($unrouted ? {runs} : {not needed}) : {left to a later session}}]"
+if {$route && $unrouted} {
+  # the routing layers stand in the database since the floorplan stage
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -save_guide_updates -verbose 1]
+  if {[info exists ::env(ECO_DRT_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(ECO_DRT_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+}
+if {$route} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 

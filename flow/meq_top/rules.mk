@@ -190,8 +190,12 @@ top-final-picture: $(TOP_RESULTS)/6_final.gds
 # run empties its folder, so copy them elsewhere first). Every ECO_ variable
 # (eco.tcl reads ECO_MAX_WIRE, ECO_REPAIR_DESIGN, ECO_SETUP and
 # ECO_DRT_END_ITERATION from the environment) is part of the stage's stamp.
+# Slew, capacitance and fanout are repaired in every session (the slow one
+# binds), and only the last session routes: detailed routing reroutes the whole
+# top from its guides.
 ECO_SPEF_DIR ?=
-ECO_CORNERS ?= fast slow
+ECO_CORNERS ?= slow fast
+ECO_REPAIR_DESIGN ?= 1
 TOP_ECO_SPEF = $(if $(ECO_SPEF_DIR),$(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(if $(filter fast,$(corner)),FF,SS).spef),$(TOP_RESULTS)/6_final_route.spef)
 TOP_ECO_SPEF_OF_CORNER = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))/$$(echo $$corner | sed "s/fast/FF/; s/slow/SS/").spef,$(abspath $(TOP_RESULTS))/6_final_route.spef)
 
@@ -207,6 +211,8 @@ $(TOP_RESULTS)/top-eco.stamp: $(TOP_RESULTS)/top-final.stamp FORCE
 	      rm -f $(TOP_RESULTS)/6_1_eco_out.odb; \
 	      $(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$corner CORNERS=$$corner \
 	        ECO_IN=6_1_eco_in.odb ECO_OUT=6_1_eco_out.odb ECO_SPEF=$(TOP_ECO_SPEF_OF_CORNER) \
+	        ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	        ECO_ROUTE=$$(test $$corner = $(lastword $(ECO_CORNERS)) && echo 1 || echo 0) \
 	        ECO_SDC=constraints/meq_top.flow.sdc || exit 1; \
 	      test -f $(TOP_RESULTS)/6_1_eco_out.odb || exit 1; \
 	      mv $(TOP_RESULTS)/6_1_eco_out.odb $(TOP_RESULTS)/6_1_eco_in.odb; \
