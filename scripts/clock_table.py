@@ -5,7 +5,8 @@ Reads DESIGN.MODE.CORNER.csv as scripts/flat_timing.tcl writes them, for both
 modes at the slow and the fast corner, and prints a reStructuredText table of
 insertion delay per clock and worst skew per crossing direction. Exit 2 when a
 file is missing or cannot be parsed or a parasitics file left a driver
-unannotated, 1 when a limit is missed, else 0.
+unannotated, 1 when a limit is missed or a register is not reached by a
+propagated clock, else 0.
 """
 
 import argparse
@@ -88,26 +89,36 @@ def main():
             runs[(mode, corner)] = (path, read_run(path, arguments.design, mode, corner))
 
     misses = []
+    for (mode, corner), (path, run) in runs.items():
+        for (section, clock, other, figure), value in run.items():
+            if section == "insertion" and figure in ("without_arrival", "unclocked_registers"):
+                count = number_of(run, path, (section, clock, other, figure))
+                if count:
+                    misses.append(f"{mode} at {dict(CORNERS)[corner]}: {count:.0f} registers "
+                                  f"{'of ' + clock + ' ' if clock else ''}not reached by a propagated clock")
     rows = []
     clocks = [(clock, "func") for clock in INSERTION_LIMIT] + [("scan_clk", "shift")]
     for clock, mode in clocks:
         row = [f"``{clock}``", mode]
+        registers = []
         for corner, label in CORNERS:
             path, run = runs[(mode, corner)]
             figures = [number_of(run, path, ("insertion", clock, "all", figure))
                        for figure in ("min_ps", "mean_ps", "max_ps", "spread_ps")]
+            registers.append(f"{number_of(run, path, ('insertion', clock, 'all', 'registers')):.0f}")
             row += ["{:.1f} / {:.1f} / {:.1f}".format(*figures[:3]), f"{figures[3]:.1f}"]
             limit = INSERTION_LIMIT.get(clock)
             if limit is not None and figures[2] > limit:
                 misses.append(f"{clock} insertion {figures[2]:.1f} ps at {label}, limit {limit:.0f} ps")
             if figures[3] > SKEW_LIMIT:
                 misses.append(f"{clock} skew {figures[3]:.1f} ps at {label}, limit {SKEW_LIMIT:.0f} ps")
+        row.insert(2, " / ".join(registers))
         limit = INSERTION_LIMIT.get(clock)
         row += [f"{limit:.0f} / {SKEW_LIMIT:.0f}" if limit else f"none / {SKEW_LIMIT:.0f}",
                 f"{INSERTION_TARGET:.0f} / {SKEW_TARGET:.0f}" if limit else f"none / {SKEW_TARGET:.0f}"]
         rows.append(row)
-    insertion = table(["Clock", "Mode", "SS min / mean / max", "SS skew", "FF min / mean / max", "FF skew",
-                       "Limit", "Target"], rows)
+    insertion = table(["Clock", "Mode", "Registers SS / FF", "SS min / mean / max", "SS skew",
+                       "FF min / mean / max", "FF skew", "Limit", "Target"], rows)
 
     rows = []
     for launch, capture in DIRECTIONS:
@@ -140,7 +151,8 @@ def main():
         + (f", and ``{sources[2]}`` linked in {copies} times with its own parasitics" if copies else "")
         + ", clocks propagated, one corner a session.",
         "Insertion delay is the arrival at the register clock pins, midway between early and late,",
-        "as minimum, mean and maximum in ps. Skew within a clock is the spread of those arrivals.",
+        "as minimum, mean and maximum in ps, over the registers counted (the SRAMs are not counted).",
+        "Skew within a clock is the spread of those arrivals.",
         "The insertion limit holds the latest register.",
         "",
         insertion,

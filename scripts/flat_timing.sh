@@ -3,7 +3,8 @@
 # the checkout's root: scripts/flat_timing.sh OUT_DIR [meq_top|meq_lane].
 # FLAT_TOOL (sta, or openroad) and FLAT_THREADS (2) choose the timer; the
 # FLAT_* inputs of flat_timing.tcl pass through. Exit 2 if a session could not
-# run, 1 if one missed a limit, 0 if all four passed.
+# run, 1 if one missed a limit or found a register that its clock does not
+# reach, 0 if all four passed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

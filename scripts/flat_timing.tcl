@@ -1,10 +1,25 @@
-# Flat timing of the top with every lane copy linked in, at one corner and in
-# one mode a session (sta or openroad -no_init -exit, from the checkout's root).
-# The environment names the run: FLAT_CORNER (slow or fast), FLAT_MODE (func or
-# shift), FLAT_OUT (folder), and optionally FLAT_DESIGN (meq_top, or meq_lane to
-# time the lane alone), FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_BLOCK_NETLIST,
-# FLAT_BLOCK_SPEF and FLAT_SDC. An input that can't be read stops the run with
-# exit code 2; a missed slack or clock limit gives exit code 1.
+# Flat static timing of one design at one corner in one mode, in sta or in
+# openroad (-no_init -exit), run from the checkout's root. For meq_top the
+# routed lane netlist and its parasitics are linked into u_lane0 to u_lane7.
+#
+# Inputs, from the environment:
+#   FLAT_CORNER         slow (SS libraries) or fast (FF libraries)
+#   FLAT_MODE           func or shift, which selects constraints/DESIGN.MODE.sdc
+#   FLAT_OUT            output folder
+#   FLAT_DESIGN         meq_top (default), or meq_lane to time the lane alone
+#   FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_BLOCK_NETLIST, FLAT_BLOCK_SPEF
+#                       other netlists and parasitics than the flow's 6_final
+#   FLAT_SDC            other constraints
+#   PLATFORM_DIR        the ASAP7 platform, /opt/orfs/flow/platforms/asap7 by default
+#
+# Writes DESIGN.MODE.CORNER.rpt (slack per clock pair, insertion delay per
+# clock, skew at crossing register pairs), .csv (the same figures, for
+# scripts/clock_table.py) and .paths.rpt (the worst path of each clock pair),
+# and liberty/ with the sequential libraries as read.
+#
+# Exit codes: 0 when every limit is met; 1 when a slack, insertion or skew
+# limit is missed, or a register is not reached by a propagated clock; 2 when
+# an input is missing or a report cannot be read.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
@@ -81,6 +96,31 @@ foreach file [concat $inputs $libraries] {
 file mkdir $out
 set name $out/$design.$mode.$corner
 file delete -force $name.csv $name.rpt $name.paths.rpt
+
+# The kit's clock gates put their test-enable condition on a CLK to GCLK arc
+# that has a fall only. With SE held at 1 in shift that condition is true, so
+# the timer drops the gate's unconditional arc, and no rising edge passes any
+# gate. The sequential libraries are read from a copy without that condition.
+# With SE at 0 the condition depends on ENA alone, so func mode times the same.
+set gate_condition {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+file mkdir $out/liberty
+foreach index [lsearch -all $libraries *_SEQ_*] {
+  set library [lindex $libraries $index]
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {\ycell \(ICG} $text]
+  set removed [regsub -all $gate_condition $text {\1} text]
+  if {!$gates || $removed != $gates} {
+    stop "$library: $removed test-enable conditions removed for $gates clock gate cells"
+  }
+  set copy $out/liberty/[file tail $library]
+  set channel [open $copy.[pid] w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $copy.[pid] $copy
+  lset libraries $index $copy
+}
 
 # libraries and netlists
 if {[info commands suppress_message] ne ""} {
@@ -325,8 +365,8 @@ sta::worst_slack_cmd min
 set latency {}
 set clock_pins {}
 set dark {}
+set listed {}
 set insertion_lines {}
-set insertion_notes {}
 # Registers behind the divided clocks' gates see clk_core too; they count
 # only with their generated clock.
 set generated_pins {}
@@ -343,6 +383,7 @@ foreach clock $clocks {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
     set pin_name [get_full_name $pin]
+    dict set listed $pin_name 1
     if {!$generated && [dict exists $generated_pins $pin_name]} continue
     set found [pin_latency $pin]
     if {![dict exists $found $clock]} {
@@ -362,16 +403,12 @@ foreach clock $clocks {
   if {![dict exists $times all]} {
     stop "$clock reaches no register"
   }
-  # OpenSTA passes no edge through a clock gate whose test enable is held at 1,
-  # as in shift, so the registers behind it show no arrival there.
+  # a register without the clock's rising edge is neither timed nor measured
   if {[dict exists $dark $clock]} {
     set pins [dict get $dark $clock]
     row insertion $clock all without_arrival [llength $pins]
-    lappend insertion_notes "$clock: [llength $pins] registers without a propagated arrival, not measured, such as\
+    lappend misses "$clock: [llength $pins] registers without a propagated arrival, not measured, such as\
       [join [lrange $pins 0 2] {, }]"
-    if {$mode eq "func"} {
-      lappend misses "$clock: [llength $pins] registers without a propagated arrival"
-    }
   }
   # the SRAMs' clock pins, apart from the registers
   foreach cell [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x64" *] {
@@ -408,6 +445,19 @@ foreach clock $clocks {
   }
 }
 
+# registers that no clock reaches at all
+set unclocked {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
+  if {![dict exists $listed [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+row insertion "" all unclocked_registers [llength $unclocked]
+if {[llength $unclocked]} {
+  lappend misses "[llength $unclocked] registers reached by no clock, not measured, such as\
+    [join [lrange $unclocked 0 2] {, }]"
+}
 note "insertion delay"
 
 # Crossing register pairs: every register of the launch clock in the timed
@@ -496,6 +546,8 @@ if {[llength $copies]} {
   puts $report "block       $block_netlist and $block_spef for [join $copies {, }]"
 }
 puts $report "constraints $sdc"
+puts $report "libraries   the platform's NLDM sets at $process; sequential ones from $out/liberty,\
+  without the clock gates' test-enable condition on CLK to GCLK"
 puts $report "loaded drivers without parasitics: [llength $unannotated] unannotated, [llength $partial] partially annotated"
 foreach driver [lrange [concat $unannotated $partial] 0 19] {
   puts $report "  $driver"
@@ -516,9 +568,6 @@ puts $report "The limit holds the latest register, and the spread within a clock
 puts $report "Targets: insertion $target_insertion ps, skew $skew_target ps."
 puts $report [format "%-10s %-8s %8s %8s %8s %8s %8s %6s %6s" clock group count min mean max spread limit skew]
 foreach line $insertion_lines {
-  puts $report $line
-}
-foreach line $insertion_notes {
   puts $report $line
 }
 puts $report ""
