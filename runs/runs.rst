@@ -28,7 +28,23 @@ top_route_2   top      2      6_final     -16.0     -61     -51.9     0      0  
 top_place_7   top      2      3_place     +5.7      0       +40.6     n/a    n/a       87,923
 top_cts_5     top      2      4_cts       +0.1      0       +11.3     n/a    n/a       n/a
 top_route_3   top      2      6_final     +13.0     0       -7.2      0      0         127,135
+lane_route_4  lane     2      6_final     +17.1     0       +11.5     0      0         5,410
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
+
+Runs that measured rather than built:
+
+==============  ==================================================================
+run             what it decided
+==============  ==================================================================
+lane_budget_1   the top's distribution adds up to 66.8 ps (setup) and 66.8 ps
+                (hold) at SS, 39.8 / 39.8 ps at FF, at the lanes' clock pins
+                (routed top of top_route_3); the lane clock budget
+flat_top_4      flat timing in shift mode reaches every register (27,078 of
+                27,078, one before); shift at FF fails hold on 423 endpoints
+hold_buffers_1  the top's 2,286 hold buffers by clock pair and kind of path:
+                1,083 at SRAM inputs, 706 on crossings, 200 at AXI inputs,
+                293 on scan hops, 2 on lane outputs
+==============  ==================================================================
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
 worse of SS and FF. The clock-tree runs' figures are the repair's own, with
@@ -37,6 +53,7 @@ top_cts_2 and top_cts_3 give setup at the slow corner alone (top_cts_2 from
 the slow hold session, top_cts_3 from a session of its own) and hold after
 the one-corner hold repair; top_cts_3's overflow is its global route's; top_cts_4 and top_cts_5 give setup from their
 slow hold session and hold from their fast one.
+lane_route_4's slack is sign-off's (it failed electrical, see its record).
 top_route_1's, top_route_2's and top_route_3's slack is sign-off's
 (runs/signoff_top_1, runs/signoff_top_2, runs/signoff_top_3; TNS is the sum of the failing setup endpoints), its DRC
 count the detailed router's, its area the die's. The top's overflow is from a global route of its placed
