@@ -191,8 +191,8 @@ top-final-picture: $(TOP_RESULTS)/6_final.gds
 # (eco.tcl reads ECO_MAX_WIRE, ECO_REPAIR_DESIGN, ECO_SETUP and
 # ECO_DRT_END_ITERATION from the environment) is part of the stage's stamp.
 # Slew, capacitance and fanout are repaired in every session (the slow one
-# binds), and only the last session routes: detailed routing reroutes the whole
-# top from its guides.
+# binds), setup in the slow one, hold in each, and only the last session
+# routes: detailed routing reroutes the whole top from its guides.
 ECO_SPEF_DIR ?=
 ECO_CORNERS ?= slow fast
 ECO_REPAIR_DESIGN ?= 1
@@ -211,7 +211,7 @@ $(TOP_RESULTS)/top-eco.stamp: $(TOP_RESULTS)/top-final.stamp FORCE
 	      rm -f $(TOP_RESULTS)/6_1_eco_out.odb; \
 	      $(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$corner CORNERS=$$corner \
 	        ECO_IN=6_1_eco_in.odb ECO_OUT=6_1_eco_out.odb ECO_SPEF=$(TOP_ECO_SPEF_OF_CORNER) \
-	        ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	        ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP=$$(test $$corner = slow && echo 1 || echo 0) \
 	        ECO_ROUTE=$$(test $$corner = $(lastword $(ECO_CORNERS)) && echo 1 || echo 0) \
 	        ECO_SDC=constraints/meq_top.flow.sdc || exit 1; \
 	      test -f $(TOP_RESULTS)/6_1_eco_out.odb || exit 1; \
