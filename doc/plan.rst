@@ -792,6 +792,24 @@ The SRAM macro is 16.72 x 42.0 um with all signal pins on one long side on
 M4, which is why the record SRAMs stand in mirrored pairs around a shared
 channel.
 
+Broadcast buses
+---------------
+
+The top broadcasts 144 bits to the same pin of every lane: the tap bus, the
+error bus, the configuration write bus, the three lane resets and the two
+scan controls. Each bit leaves its register, or its port's buffer, once and
+crosses the 600 um row of lanes. Each bit gets the same repeater structure,
+placed by ``flow/meq_top/bus_repeaters.tcl`` after placement and ahead of the
+clock trunks: one buffer for each pair of lanes, centred between the pair's
+two pins just above the lane row, driving the pair's pins and the next pair's
+buffer. The chain starts at the pair nearest the bit's source and runs
+outwards in both directions, so no net is longer than one pair pitch
+(147 um) and a pin's reach, and a bit reaches its farthest lane through at
+most four buffers. The placer's own buffers on these bits (172 on the placed
+top of ``runs/top_place_7``) are removed first. Left to repair, one bit had
+been a single inverter driving the eight lanes over 655 um (533 ps of slew at
+SS, ``runs/signoff_top_3``).
+
 Power
 =====
 
@@ -1043,7 +1061,9 @@ the synthesized area (see Floorplan). At placement the lane has 40,809 cells
 (run ``runs/lane_place_3``) and once routed 41,699 (``runs/lane_route_1``).
 The top's own cells numbered 31,829 at the first placement
 (``runs/top_place_1``), of which the error unit had 15,655, against 15,000
-planned and a ceiling of 30,000 in the specification's limits. With its
+planned. (The specification's limits give 30,000 as a planned size for the
+size check, which allows 1.5 times it at synthesis; it is no ceiling on
+placed cells.) With its
 multipliers shared in time (see Error unit) the error unit has 12,161 cells
 at synthesis in place of 16,097, and the top 26,193 in place of 30,027;
 28,678 at placement (``runs/top_place_2``).
