@@ -50,7 +50,7 @@ LANE_RESULTS = $(LANE_WORK)/results/asap7/meq_lane/base
 LANE_REPORTS = $(LANE_WORK)/reports/asap7/meq_lane/base
 
 .PHONY: lane-synth lane-floorplan lane-place lane-place-timing lane-place-picture lane-abstract \
-  lane-cts lane-grt lane-route lane-final lane-route-report lane-picture
+  lane-cts lane-grt lane-route lane-final lane-eco lane-route-report lane-picture
 
 lane-synth: $(LANE_RESULTS)/lane-synth.stamp
 lane-floorplan: $(LANE_RESULTS)/lane-floorplan.stamp
@@ -124,18 +124,45 @@ $(LANE_RESULTS)/lane-route.stamp: $(LANE_RESULTS)/lane-grt.stamp FORCE
 	  --outputs $(addprefix $(LANE_RESULTS)/,5_route.odb 5_route.sdc) \
 	  -- '$(LANE_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
+# The final stage keeps the routed database and its parasitics as
+# 6_1_fill_route.odb and 6_final_route.spef: the ECO stage starts from them
+# and writes 6_1_fill.odb and the 6_final files again.
 $(LANE_RESULTS)/lane-final.stamp: $(LANE_RESULTS)/lane-route.stamp FORCE
 	+$(STAGE) $@ --vars $(STAGE_TOOLS) NUM_CORES=$(ROUTE_CORES) \
 	  --inputs $(LANE_CONFIG) $(addprefix $(LANE_RESULTS)/,5_route.odb 5_route.sdc) \
-	  --outputs $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc) \
-	  -- '$(LANE_ROUTE) do-finish do-gds'
+	  --outputs $(addprefix $(LANE_RESULTS)/,6_1_fill_route.odb 6_final_route.spef 6_final.sdc) \
+	  -- '$(LANE_ROUTE) do-finish do-gds && \
+	    cp $(LANE_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_1_fill_route.odb && \
+	    cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/6_final_route.spef'
+
+# ECO on the routed lane (flow/meq_top/eco.tcl, one session at the slow
+# corner with the extracted parasitics of the final stage): slew,
+# capacitance and fanout, then setup and hold, then one detailed route and
+# the final report and GDS again. The global-route stage's repair, on its
+# estimate, had left the scan enable's fanout nets in u_cfg at 325 to 373 ps
+# of slew after extraction (runs/lane_route_4, runs/lane_route_5).
+lane-eco: $(LANE_RESULTS)/lane-eco.stamp
+
+$(LANE_RESULTS)/lane-eco.stamp: $(LANE_RESULTS)/lane-final.stamp FORCE
+	+$(STAGE) $@ --vars $(STAGE_TOOLS) NUM_CORES=$(ROUTE_CORES) \
+	  --inputs $(LANE_CONFIG) $(addprefix $(LANE_RESULTS)/,6_1_fill_route.odb 6_final_route.spef 6_final.sdc) \
+	    $(LANE_CONSTRAINTS) flow/meq_top/eco.tcl flow/common/clock_hold.tcl \
+	  --outputs $(addprefix $(LANE_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds 6_final.v 6_final.spef) \
+	  -- 'cp $(LANE_RESULTS)/6_1_fill_route.odb $(LANE_RESULTS)/6_1_eco_in.odb && \
+	    rm -f $(LANE_RESULTS)/6_1_eco_out.odb && \
+	    $(LANE_ROUTE) run RUN_SCRIPT=flow/meq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_slow CORNERS=slow \
+	      ECO_REPAIR_DESIGN=1 ECO_SETUP=1 ECO_ROUTE=1 ECO_IN=6_1_eco_in.odb ECO_OUT=6_1_eco_out.odb \
+	      ECO_SPEF=$(abspath $(LANE_RESULTS))/6_final_route.spef ECO_SDC=constraints/meq_lane.flow.sdc && \
+	    test -f $(LANE_RESULTS)/6_1_eco_out.odb && \
+	    cp $(LANE_RESULTS)/6_1_eco_out.odb $(LANE_RESULTS)/6_1_fill.odb && \
+	    $(LANE_ROUTE) do-6_report do-gds'
 
 # timing, clock insertion, skew and crossings of the routed lane, one corner a
 # session; it writes the lane's mean insertion delay per clock and corner for
 # the top's tree
 lane-route-report: $(LANE_RESULTS)/lane-route-report.stamp
 
-$(LANE_RESULTS)/lane-route-report.stamp: $(LANE_RESULTS)/lane-final.stamp FORCE
+$(LANE_RESULTS)/lane-route-report.stamp: $(LANE_RESULTS)/lane-eco.stamp FORCE
 	+$(STAGE) $@ --vars $(STAGE_TOOLS) NUM_CORES=$(NUM_CORES) \
 	  --inputs $(LANE_CONFIG) $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.spef) $(LANE_CONSTRAINTS) \
 	    flow/meq_lane/route_report.tcl flow/common/clock_latency.tcl \
@@ -155,7 +182,7 @@ lane-picture: $(LANE_RESULTS)/6_final.gds
 # the extracted parasitics and the built clock tree
 lane-abstract: $(LANE_RESULTS)/lane-abstract.stamp
 
-$(LANE_RESULTS)/lane-abstract.stamp: $(LANE_RESULTS)/lane-final.stamp FORCE
+$(LANE_RESULTS)/lane-abstract.stamp: $(LANE_RESULTS)/lane-eco.stamp FORCE
 	+$(STAGE) $@ --vars $(STAGE_TOOLS) NUM_CORES=$(NUM_CORES) \
 	  --inputs $(LANE_CONFIG) $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.spef) $(LANE_CONSTRAINTS) \
 	    flow/common/abstract.tcl \

@@ -99,7 +99,7 @@ step() {
 
 signoff_steps() {
   # the flow: the lane to GDS, its views for the top, the top to GDS with the ECO
-  step lane-flow        -                  make "$make_command" --no-print-directory lane-final
+  step lane-flow        -                  make "$make_command" --no-print-directory lane-eco
   step lane-views       lane-flow          make "$make_command" --no-print-directory lane-abstract lane-route-report
   step top-flow         lane-views         make "$make_command" --no-print-directory top-eco
   # the whole sign-off of each level; the top's levels check reads the lane's run
