@@ -85,9 +85,11 @@ export HOLD_SLACK_MARGIN = 15
 # global route
 # The chains reach their ports after the placer's port buffers, so those
 # ports get theirs before global routing. Repair at global route keeps a 30%
-# slew margin: the scan enable's fanout nets of 60 and more SE pins read 345 ps
-# at their far pins there, against the 320 ps limit, yet were not repaired
-# without a margin; with 20% and the hold buffers of the lane clock budget,
-# sign-off read 325 to 350 ps on 11 to 31 SE pins of u_cfg (runs/lane_route_4).
+# slew margin (20% up to runs/lane_route_4): the scan enable's fanout nets of
+# 60 and more SE pins read 345 ps at their far pins, against the 320 ps
+# limit, without a margin. A branch of it in u_cfg stays over the limit after
+# extraction with either margin, since its wire's resistance does not show in
+# the estimate (runs/lane_route_5); the ECO stage mends it on the extracted
+# parasitics.
 export PRE_GLOBAL_ROUTE_TCL = flow/common/port_buffers.tcl
 export SLEW_MARGIN = 30
