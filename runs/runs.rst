@@ -29,6 +29,9 @@ top_place_7   top      2      3_place     +5.7      0       +40.6     n/a    n/a
 top_cts_5     top      2      4_cts       +0.1      0       +11.3     n/a    n/a       n/a
 top_route_3   top      2      6_final     +13.0     0       -7.2      0      0         127,135
 lane_route_4  lane     2      6_final     +17.1     0       +11.5     0      0         5,410
+lane_route_5  lane     2      6_final     n/a       n/a     n/a       0      0         n/a
+lane_eco_1    lane     2      6_final     +22.0     0       +12.9     0      0         5,412
+top_route_4   top      2      6_final     -9.0      -38     -7.5      0      0         127,135
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
 
 Runs that measured rather than built:
@@ -53,7 +56,10 @@ top_cts_2 and top_cts_3 give setup at the slow corner alone (top_cts_2 from
 the slow hold session, top_cts_3 from a session of its own) and hold after
 the one-corner hold repair; top_cts_3's overflow is its global route's; top_cts_4 and top_cts_5 give setup from their
 slow hold session and hold from their fast one.
-lane_route_4's slack is sign-off's (it failed electrical, see its record).
+lane_route_4's slack is sign-off's (it failed electrical, see its record);
+lane_route_5's sign-off was stopped after its timing groups (electrical
+failed again); lane_eco_1's slack is runs/signoff_lane_3's and
+top_route_4's runs/signoff_top_4's.
 top_route_1's, top_route_2's and top_route_3's slack is sign-off's
 (runs/signoff_top_1, runs/signoff_top_2, runs/signoff_top_3; TNS is the sum of the failing setup endpoints), its DRC
 count the detailed router's, its area the die's. The top's overflow is from a global route of its placed
