@@ -58,9 +58,10 @@ ECO stage: the slow session repaired 127 slew violations with 123 buffers and
 setup to +0.9 ps (13 endpoints), without routing; the fast session repaired
 hold to +15.0 ps with 410 cells and routed once.
 
-Sign-off of the result: ``runs/signoff_top_4``. The ECO stage's first
-session took 7 and its second 43 minutes of detailed routing on twelve
-threads beside the lane's sign-off.
+Sign-off of the result: ``runs/signoff_top_4``. The ECO stage took 2
+minutes for its slow session, 49 minutes for the fast session with its
+detailed route (twelve threads, beside the lane's ECO and sign-off), and 9
+minutes for the final report and GDS (times from the run's log).
 
 Cells (sign-off's figures): 26,210 synthesized; cell area 4,259.9 um2;
 wire length 569,770 um; power 136.84 mW.
