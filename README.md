@@ -11,17 +11,17 @@ the tap presets, the tap snapshots and the AXI4-Lite register file. The design i
 implemented in ASAP7 at 1.0 GHz, with eight copies of the hardened lane `meq_lane` in a
 row in the top `meq_top`.
 
-<img src="runs/top_route_3/top_final.png" alt="The routed top, cells coloured by unit" width="560">
+<img src="runs/top_route_4/top_final.png" alt="The routed top, cells coloured by unit" width="560">
 
-The picture shows the routed `meq_top` of `runs/top_route_3` (commit `b742a22`). The
+The picture shows the routed `meq_top` of `runs/top_route_4` (after its ECO stage). The
 eight lanes stand in grey along the south edge and the ten SRAMs along the north edge.
 The top's own cells are coloured by unit.
 
-**Status: the lane is signed off, the top is not.** The lane passes a whole sign-off run
-(`SIGNOFF PASS meq_lane`, `runs/signoff_lane_2`). The routed top passes 21 sign-off
-groups and DRC, gate-level simulation and LVS (`runs/signoff_top_3`). Two sign-off items
-of the top and some of the project's own checks are still open (see Open items). The RTL
-is frozen at commit `2d52b17`.
+**Status: the lane is signed off, the top is not.** The lane, with the lane clock budget
+in its constraints, passes a whole sign-off run (`SIGNOFF PASS meq_lane`,
+`runs/signoff_lane_3`). The routed top of `runs/top_route_4` passes every sign-off
+group but slack, which misses setup by 9.0 ps at SS and hold by 7.5 ps at FF in shift
+mode (`runs/signoff_top_4`, see Open items). The RTL is frozen at commit `2d52b17`.
 
 ## Targets and results
 
@@ -31,21 +31,21 @@ flow's own timing are not sign-off figures.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Lane sign-off | `SIGNOFF PASS` | PASS, 26 checks | `runs/signoff_lane_2` | `ff975f6` |
-| Top sign-off | `SIGNOFF PASS` | not signed off: 21 groups, DRC, gate-level simulation and LVS pass, slack and electrical open | `runs/signoff_top_3` | `b742a22`, DRC `0f790e5` |
-| Lane timing | 1.0 GHz, setup at SS (0.63 V, 100 C), hold at SS and FF | setup +39.7 ps, hold +11.7 ps | `runs/signoff_lane_2` | `ff975f6` |
-| Top timing | as the lane | setup +13.0 ps at SS, hold -7.2 ps at FF (35 endpoints) | `runs/signoff_top_3` | `b742a22` |
+| Lane sign-off | `SIGNOFF PASS` | PASS, 27 checks, with the lane clock budget | `runs/signoff_lane_3` | `f7398d9` |
+| Top sign-off | `SIGNOFF PASS` | not signed off: every group but slack passes (electrical now met), LVS and gate-level simulation pass, DRC running at this landing | `runs/signoff_top_4` | `f7398d9` |
+| Lane timing | 1.0 GHz, setup at SS (0.63 V, 100 C), hold at SS and FF | setup +22.0 ps, hold +12.9 ps, with the lane clock budget as inter-clock uncertainty | `runs/signoff_lane_3` | `f7398d9` |
+| Top timing | as the lane | setup -9.0 ps at SS (10 endpoints), hold -3.6 ps at FF in func (2 endpoints) and -7.5 ps at FF in shift (65 AXI inputs) | `runs/signoff_top_4` | `f7398d9` |
 | Flat timing, both levels | as the lane | setup and hold met at SS, hold -14.4 ps at FF (356 endpoints inside the lanes) | `runs/flat_top_3` | `8e3023b` |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | `runs/signoff_top_3` (`runs/signoff.csv`) | `b742a22` |
 | Adaptation loop | at most 40 `clk_core` cycles (10 `clk_qtr`) | 30 measured at the ports (29 by design) | `runs/signoff_top_3` (`runs/signoff.csv`) | `b742a22` |
-| Lane size | plan 42,724 synthesized and 41,701 routed (first estimate 27,000 placed) | 42,724 synthesized, 41,701 routed, size check passes | `runs/signoff_lane_2`, `runs/lane_route_3` | `ff975f6` |
+| Lane size | plan 42,724 synthesized and 42,634 routed (first estimate 27,000 placed) | 42,724 synthesized, 42,634 routed (1,506 more hold buffers with the lane clock budget), size check passes | `runs/signoff_lane_3` | `f7398d9` |
 | Top size | plan 26,210 synthesized and 31,427 routed own cells (first estimate 15,000 placed) | 26,210 synthesized, 31,427 routed, size check passes | `runs/signoff_top_3`, `runs/top_route_3` | `b742a22` |
 | Lane floorplan | 58% utilization, twice as tall as wide, M1 to M6 | 69.39 x 138.78 um, 5,340.7 um2 of cells in a 9,185 um2 core (58.1%), sign-off's routing check passes with M6 as the top layer | `runs/signoff_lane_2` (`runs/signoff.csv`) | `ff975f6` |
 | Top channels | at most 12 um, signals on M1 to M7, power on M8 and M9 | widest channel 11.988 um, die 605.232 x 210.060 um, no detailed-route violation, sign-off's routing check passes with M7 for signals and M9 for power | `runs/top_route_3`, `runs/signoff_top_3` | `b742a22` |
 | SLVT share | at most 35% of cells | lane 28.6%, top 22.2% (6,985 of 31,427) | `runs/lane_route_3`, `runs/top_route_3` | `ff975f6`, `b742a22` |
 | Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 529.6 ps (`clk_core`), 556.7 ps (`clk_half`), 556.1 ps (`clk_qtr`) | `runs/flat_top_3` | `8e3023b` |
 | Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 71.6 ps (`clk_half`, SS), crossing pairs -22.6 to +30.3 ps (SS) and -14.0 to +20.8 ps (FF) | `runs/flat_top_3` | `8e3023b` |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.07%, VSS 1.04% (estimate: SRAM power as stated) | `runs/signoff_lane_2`, `runs/signoff_top_3` | `ff975f6`, `b742a22` |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.07%, VSS 1.03% (estimate: SRAM power as stated) | `runs/signoff_lane_3`, `runs/signoff_top_4` | `f7398d9` |
 | Scan | four chains a lane, four in the top, flushed | all 36 chains (27,077 flip-flops) flush on the routed top | `runs/top_route_3` | `b742a22` |
 | Verification | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage and mutants pass at both levels, top survivors 4 of 30 and 2 of 20 | `runs/signoff_lane_2`, `runs/signoff_top_3` | `ff975f6`, `b742a22` |
 
@@ -113,28 +113,34 @@ with numpy, and the installed `signoff` command, which is the sign-off. Only
 
 ## Open items
 
-`signoff/pending` lists the two sign-off items of the top that are not met. Two of the
-project's own checks fail as well, and the routed top still has to be rebuilt by one run.
-`runs/incidents.rst` gives the detail of each item and how far each fix has gone, and
-`doc/verification.rst` gives the mutants that survive and what the project's own checks
-do not cover.
+`signoff/pending` lists the one sign-off item of the top that is not met. The project's
+own checks and the rebuild by one `make signoff` run are listed after it.
+`runs/incidents.rst` gives the detail of earlier items, and `doc/verification.rst` gives
+the mutants that survive and what the project's own checks do not cover.
 
-- `meq_top:slack`. Hold at FF misses by 7.2 ps on 35 endpoints in both modes
-  (`u_regs/rec_decim[5]` into `u_record/decim_q[5]`, -83.3 ps in all,
-  `runs/signoff_top_3`). Setup and the SS and TT corners pass. A hold ECO on the routed
-  database (`make top-eco`) is to mend it.
-- `meq_top:electrical`. Signal slew is over the 320 ps limit on 38 pins at SS and on 23
-  at TT and FF (`runs/signoff_top_3`). The worst are three `tap_wdata` bits, each driven
-  by one INVx4 to the eight lanes over 655 um without a repeater. An ECO with
-  `repair_design` on the routed database is to mend it.
-- Flat hold at FF inside the lanes. Flat timing misses hold by 14.4 ps at FF on 356
-  `clk_qtr` to `clk_core` endpoints, the lanes' tap hand-off (`runs/flat_top_3`). In
-  every lane `clk_core` arrives 3 to 10 ps after `clk_qtr` at FF. The lane clock budget
-  work that is to close this is in progress.
-- Flat timing in shift mode is being fixed. The shift-mode runs of `runs/flat_top_3`
-  report a pass, but they measured the `scan_clk` arrival at one register only
-  (`doc/clock_table.rst`).
-- The routed top of `runs/top_route_3` was not built by one `make signoff` run. Its
-  global-route stage was run as separate steps, and its 169 balance buffers were renamed
-  on the routed database before the final stage. One `make signoff` run from an empty
-  `build/` is still to rebuild it.
+- `meq_top:slack` (`runs/signoff_top_4`). Setup misses by 9.0 ps at SS on 10 endpoints
+  (`u_regs/restart` into `u_combine/hold_data`, through a chain of the placer's LVT
+  buffers). Hold misses by 3.6 ps at FF in func on 2 SRAM write-data pins, and by 7.5 ps
+  at FF in shift on 65 AXI input paths. In shift the port budgets count from the mean
+  `scan_clk` arrival, which the `clk_core` registers set, while the AXI registers are on
+  the `clk_half` tree, and no stage of the flow repairs hold in shift mode. A second ECO
+  round with a hold session in shift mode is the next step.
+- Flat timing of the routed top (`runs/flat_top_5`). At SS, setup misses by 17.5 ps on
+  4 `clk_core` paths from the core reset register through the four pair buffers of
+  `rst_core_n` into lane 6 and 7 registers, which the lane's timing view at its pin does
+  not show to sign-off, and by 9.0 ps on the sign-off's own setup path. The results at
+  FF were still running at this landing.
+- The broadcast repeaters (`flow/meq_top/bus_repeaters.tcl`) give the resets a chain
+  of four BUFx4 from the west end of the row. A stronger pair buffer for the resets,
+  or their source at the row's centre, is the change to try.
+- Top DRC of `runs/signoff_top_4` was still running at this landing.
+- No `make signoff` run has rebuilt both levels from an empty `build/`. The rules now
+  judge each stage by the content of its inputs (`scripts/stage.py`), and `make
+  signoff` runs every stage and check in order and resumes after a stop, but the
+  routed lane and top of `runs/lane_eco_1` and `runs/top_route_4` were built by the
+  same commands run by hand in work folders of their own, before the lane's ECO stage
+  was in the rules. The whole run takes about 9 to 10 hours on this machine.
+- Hold buffers: 2,286 of the top's cells in `runs/top_route_3`, counted by class in
+  `runs/hold_buffers_1` (1,083 at SRAM inputs, 706 on crossings inside the top, 200 at
+  AXI inputs, 293 on scan hops between clock leaves). Their causes are structural, and
+  they are left for later area recovery.
