@@ -225,6 +225,7 @@ above. It is a fault of the plan's clock budget at the lane boundary.
        (design plan, Clock tree, Budget at the lane pins), added to the
        lane's inter-clock uncertainty, and a check of the top's side at
        every lane's pins (``scripts/lane_clock_budget.tcl``).
-     - The lane's sign-off, the budget check and flat timing of the routed
-       top with no failing endpoint in any clock pair at SS and FF (later
-       runs)
+     - ``runs/signoff_lane_3`` (the lane's sign-off with the budget),
+       ``runs/flat_top_5`` (the tap hand-off +47.3 ps at FF, no endpoint
+       inside a lane failing at SS or FF; the budget check passes at every
+       lane)

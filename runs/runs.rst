@@ -44,6 +44,9 @@ lane_budget_1   the top's distribution adds up to 66.8 ps (setup) and 66.8 ps
                 (routed top of top_route_3); the lane clock budget
 flat_top_4      flat timing in shift mode reaches every register (27,078 of
                 27,078, one before); shift at FF fails hold on 423 endpoints
+flat_top_5      routed top of top_route_4: no endpoint inside a lane fails; the
+                top misses setup by 17.5 ps (rst_core_n chain) at SS and hold
+                by 11.9 ps (AXI inputs, shift) at FF; clock table met
 hold_buffers_1  the top's 2,286 hold buffers by clock pair and kind of path:
                 1,083 at SRAM inputs, 706 on crossings, 200 at AXI inputs,
                 293 on scan hops, 2 on lane outputs
