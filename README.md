@@ -35,7 +35,7 @@ flow's own timing are not sign-off figures.
 | Top sign-off | `SIGNOFF PASS` | not signed off: every group but slack passes (electrical now met), LVS and gate-level simulation pass, DRC running at this landing | `runs/signoff_top_4` | `f7398d9` |
 | Lane timing | 1.0 GHz, setup at SS (0.63 V, 100 C), hold at SS and FF | setup +22.0 ps, hold +12.9 ps, with the lane clock budget as inter-clock uncertainty | `runs/signoff_lane_3` | `f7398d9` |
 | Top timing | as the lane | setup -9.0 ps at SS (10 endpoints), hold -3.6 ps at FF in func (2 endpoints) and -7.5 ps at FF in shift (65 AXI inputs) | `runs/signoff_top_4` | `f7398d9` |
-| Flat timing, both levels | as the lane | setup and hold met at SS, hold -14.4 ps at FF (356 endpoints inside the lanes) | `runs/flat_top_3` | `8e3023b` |
+| Flat timing, both levels | as the lane, every register measured in both modes | no endpoint inside a lane fails (tap hand-off +47.3 ps at FF, was -14.4); the top misses setup by 17.5 ps at SS (`rst_core_n` chain) and hold by 11.9 ps at FF in shift (AXI inputs) | `runs/flat_top_5` | `1243774` |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | `runs/signoff_top_3` (`runs/signoff.csv`) | `b742a22` |
 | Adaptation loop | at most 40 `clk_core` cycles (10 `clk_qtr`) | 30 measured at the ports (29 by design) | `runs/signoff_top_3` (`runs/signoff.csv`) | `b742a22` |
 | Lane size | plan 42,724 synthesized and 42,634 routed (first estimate 27,000 placed) | 42,724 synthesized, 42,634 routed (1,506 more hold buffers with the lane clock budget), size check passes | `runs/signoff_lane_3` | `f7398d9` |
@@ -43,8 +43,8 @@ flow's own timing are not sign-off figures.
 | Lane floorplan | 58% utilization, twice as tall as wide, M1 to M6 | 69.39 x 138.78 um, 5,340.7 um2 of cells in a 9,185 um2 core (58.1%), sign-off's routing check passes with M6 as the top layer | `runs/signoff_lane_2` (`runs/signoff.csv`) | `ff975f6` |
 | Top channels | at most 12 um, signals on M1 to M7, power on M8 and M9 | widest channel 11.988 um, die 605.232 x 210.060 um, no detailed-route violation, sign-off's routing check passes with M7 for signals and M9 for power | `runs/top_route_3`, `runs/signoff_top_3` | `b742a22` |
 | SLVT share | at most 35% of cells | lane 28.6%, top 22.2% (6,985 of 31,427) | `runs/lane_route_3`, `runs/top_route_3` | `ff975f6`, `b742a22` |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 529.6 ps (`clk_core`), 556.7 ps (`clk_half`), 556.1 ps (`clk_qtr`) | `runs/flat_top_3` | `8e3023b` |
-| Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 71.6 ps (`clk_half`, SS), crossing pairs -22.6 to +30.3 ps (SS) and -14.0 to +20.8 ps (FF) | `runs/flat_top_3` | `8e3023b` |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 533.0 ps (`clk_core`), 563.4 ps (`clk_half`), 557.1 ps (`clk_qtr`) | `runs/flat_top_5` | `1243774` |
+| Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 77.4 ps (SS), crossing pairs -21.9 to +36.4 ps (SS) and -17.4 to +26.5 ps (FF) | `runs/flat_top_5` | `1243774` |
 | Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.07%, VSS 1.03% (estimate: SRAM power as stated) | `runs/signoff_lane_3`, `runs/signoff_top_4` | `f7398d9` |
 | Scan | four chains a lane, four in the top, flushed | all 36 chains (27,077 flip-flops) flush on the routed top | `runs/top_route_3` | `b742a22` |
 | Verification | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage and mutants pass at both levels, top survivors 4 of 30 and 2 of 20 | `runs/signoff_lane_2`, `runs/signoff_top_3` | `ff975f6`, `b742a22` |
@@ -125,11 +125,12 @@ the mutants that survive and what the project's own checks do not cover.
   `scan_clk` arrival, which the `clk_core` registers set, while the AXI registers are on
   the `clk_half` tree, and no stage of the flow repairs hold in shift mode. A second ECO
   round with a hold session in shift mode is the next step.
-- Flat timing of the routed top (`runs/flat_top_5`). At SS, setup misses by 17.5 ps on
-  4 `clk_core` paths from the core reset register through the four pair buffers of
-  `rst_core_n` into lane 6 and 7 registers, which the lane's timing view at its pin does
-  not show to sign-off, and by 9.0 ps on the sign-off's own setup path. The results at
-  FF were still running at this landing.
+- Flat timing of the routed top (`runs/flat_top_5`). No endpoint inside a lane fails.
+  At SS, setup misses by 17.5 ps on 4 `clk_core` paths from the core reset register
+  through the four pair buffers of `rst_core_n` into lane 6 and 7 registers, which the
+  lane's timing view at its pin does not show to sign-off, and by 9.0 ps on sign-off's
+  own setup path. At FF, hold misses by 1.7 ps on 6 AXI inputs in func, 3.6 ps on 2 SRAM
+  pins, and 11.9 ps on 71 AXI inputs in shift.
 - The broadcast repeaters (`flow/meq_top/bus_repeaters.tcl`) give the resets a chain
   of four BUFx4 from the west end of the row. A stronger pair buffer for the resets,
   or their source at the row's centre, is the change to try.
