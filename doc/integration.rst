@@ -146,25 +146,23 @@ The specification limits the insertion delay at the latest register to
 neighbours balance their clocks to the block's insertion delay. Every port
 budget counts from the mean arrival at the registers, so a neighbour balances
 to the mean. The figures below are from the latest run, the flat timing of
-the routed top with the routed lanes in ``runs/flat_top_3``, as its hand-off
+the routed top with the routed lanes in ``runs/flat_top_5``, as its hand-off
 clock table (``doc/clock_table.rst``) gives them.
 
 ============= ========================= ========================= ===========
 Clock         SS min / mean / max, ps   FF min / mean / max, ps   Limit, ps
 ============= ========================= ========================= ===========
-``clk_core``  493.8 / 510.1 / 529.6     281.3 / 329.6 / 344.9     600
-``clk_half``  485.2 / 502.2 / 556.7     311.9 / 327.8 / 359.8     710
-``clk_qtr``   501.1 / 513.1 / 556.1     315.4 / 325.4 / 356.3     710
+``clk_core``  496.7 / 512.6 / 533.0     282.8 / 331.5 / 347.5     600
+``clk_half``  486.0 / 501.6 / 563.4     313.9 / 326.5 / 365.2     710
+``clk_qtr``   501.0 / 512.1 / 557.1     315.3 / 324.2 / 356.7     710
+``scan_clk``  497.2 / 522.9 / 574.6     289.6 / 336.0 / 372.0     none
 ============= ========================= ========================= ===========
 
-The skew within a clock is at most 71.6 ps (``clk_half``, SS) against 100 ps,
-and crossing register pairs are within -22.6 to +30.3 ps at SS and -14.0 to
-+20.8 ps at FF against 60 ps (``runs/flat_top_3``). Sign-off, which times the
-lanes by their timing views, gives mean register arrivals of 515.5, 523.0 and
-529.5 ps at SS for ``clk_core``, ``clk_half`` and ``clk_qtr`` and a port skew
-of 13.3 ps for ``clk_core`` against 50 ps (``runs/signoff_top_3``). The
-``scan_clk`` insertion delay over the chains has not been measured yet (see
-What was run).
+The skew within a clock is at most 77.4 ps (``clk_half`` and ``scan_clk``,
+SS) against 100 ps, and crossing register pairs are within -21.9 to +36.4 ps
+at SS and -17.4 to +26.5 ps at FF against 60 ps (``runs/flat_top_5``).
+Sign-off, which times the lanes by their timing views, passes its clock
+checks (``runs/signoff_top_4``).
 
 Phase of the divided clocks and ``div_sync``
 --------------------------------------------
@@ -438,33 +436,32 @@ boxes by their LEF pins.
 What was run
 ============
 
-The following was run on the routed top of ``runs/top_route_3`` with the
-routed lane of ``runs/lane_route_3``.
+The following was run on the routed top of ``runs/top_route_4`` (after its
+ECO stage) with the routed lane of ``runs/lane_eco_1``.
 
-* The whole sign-off of the lane, which passes (``runs/signoff_lane_2``).
-* The sign-off of the top, in three runs side by side (``runs/signoff_top_3``).
-  21 groups, gate-level simulation and LVS pass. DRC, on 269 of the die's
-  1,342 windows, passes every judged rule, and 216,294 markers of 17 rules
-  that stock blocks break too are not judged. Open are hold at FF (-7.2 ps on
-  35 endpoints, the worst from ``u_regs`` into ``u_record``) and signal slew
-  (38 pins over 320 ps at SS).
-* Flat timing of both levels in the functional mode at SS and FF, and the
-  hand-off clock table (``runs/flat_top_3``). Setup and hold are met at SS.
-  Hold at FF misses by 14.4 ps on 356 endpoints of the lanes' tap hand-off.
-* The scan flush of all 36 chains and the measurements of utilization, Vt
-  shares and channels (``runs/top_route_3``).
+* The whole sign-off of the lane, which passes (``runs/signoff_lane_3``).
+* The sign-off of the top, in three runs side by side (``runs/signoff_top_4``).
+  Every group but slack passes, and gate-level simulation and LVS pass. Open
+  is slack: setup -9.0 ps at SS on 10 endpoints, hold -3.6 ps at FF on 2 SRAM
+  pins in func and -7.5 ps at FF on 65 AXI inputs in shift. DRC of this
+  database was still running when this was written.
+* Flat timing of both levels in both modes at SS and FF, with every register
+  measured, and the hand-off clock table (``runs/flat_top_5``). No endpoint
+  inside a lane fails. The top misses setup by 17.5 ps at SS on the core
+  reset's path into lanes 6 and 7, and hold at FF on AXI inputs (-1.7 ps in
+  func, -11.9 ps in shift) and on 2 SRAM pins.
+* The lane clock budget check at SS and FF, which passes at every lane
+  (``runs/flat_top_5``).
+* The scan flush and the measurements of the lane (``runs/signoff_lane_3``).
 
 The following was not run, or gave no result.
 
-* ``make views``. No hand-off view has been built by it yet, and none has been
-  read back or checked.
+* ``make views`` on these databases. It was run on the databases of
+  ``runs/top_route_3`` and ``runs/lane_route_3`` into a test folder; those
+  views were read back only briefly (pin counts and a few arcs).
 * The closing ``make signoff`` run, which rebuilds both levels from an empty
-  build folder with the ECO stage. ``runs/top_route_3`` was built in separate
-  steps.
-* The hold and slew ECO on the routed top.
-* Flat timing in the shift mode. Its runs measured the ``scan_clk``
-  arrival at one register only, so the ``scan_clk`` insertion delay and skew
-  over the chains are not known. The script is being fixed.
+  build folder. ``runs/top_route_4`` and ``runs/lane_eco_1`` were built by the
+  same commands run by hand in work folders of their own.
 * Flat timing at TT, and timing of the SRAMs with corner views, which the kit
   does not provide.
 * A timing check of the capture cycle, and an LVS with devices. The kit has
