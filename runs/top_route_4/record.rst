@@ -64,7 +64,10 @@ detailed route (twelve threads, beside the lane's ECO and sign-off), and 9
 minutes for the final report and GDS (times from the run's log).
 
 Cells (sign-off's figures): 26,210 synthesized; cell area 4,259.9 um2;
-wire length 569,770 um; power 136.84 mW.
+wire length 569,770 um; power 136.84 mW. The project's measurement of the
+final database (``measure.txt``, ``scripts/measure.tcl``): 32,967 standard
+cells of the top's own (31,427 in route 3), LVT 24.8%, RVT 54.1%, SLVT 21.1%
+(limit 35%); every channel between macros within 11.988 um (limit 12).
 
 Open from this run, for the next rebuild:
 
