@@ -39,10 +39,10 @@ flow's own timing are not sign-off figures.
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | `runs/signoff_top_3` (`runs/signoff.csv`) | `b742a22` |
 | Adaptation loop | at most 40 `clk_core` cycles (10 `clk_qtr`) | 30 measured at the ports (29 by design) | `runs/signoff_top_3` (`runs/signoff.csv`) | `b742a22` |
 | Lane size | plan 42,724 synthesized and 42,634 routed (first estimate 27,000 placed) | 42,724 synthesized, 42,634 routed (1,506 more hold buffers with the lane clock budget), size check passes | `runs/signoff_lane_3` | `f7398d9` |
-| Top size | plan 26,210 synthesized and 31,427 routed own cells (first estimate 15,000 placed) | 26,210 synthesized, 32,967 routed (576 broadcast repeaters, ECO), size check passes | `runs/signoff_top_4`, `runs/top_route_4` | `TOPM` |
+| Top size | plan 26,210 synthesized and 31,427 routed own cells (first estimate 15,000 placed) | 26,210 synthesized, 32,967 routed (576 broadcast repeaters, ECO), size check passes | `runs/signoff_top_4`, `runs/top_route_4` | `5a68687` |
 | Lane floorplan | 58% utilization, twice as tall as wide, M1 to M6; die 9,440 to 9,820 um2 | 69.39 x 138.78 um (9,629.9 um2), 5,412.3 um2 of cells in a 9,185 um2 core (58.9%, with taps 59.4%), sign-off's routing check passes with M6 as the top layer | `runs/signoff_lane_3` | `f7398d9` |
-| Top channels | at most 12 um, signals on M1 to M7, power on M8 and M9 | widest channel 11.988 um, die 605.232 x 210.060 um, no detailed-route violation, sign-off's routing check passes with M7 for signals and M9 for power | `runs/top_route_4`, `runs/signoff_top_4` | `TOPM` |
-| SLVT share | at most 35% of cells | lane 28.1% (11,984 of 42,634), top 21.1% (6,956 of 32,967) | `runs/signoff_lane_3`, `runs/top_route_4` | `TOPM` |
+| Top channels | at most 12 um, signals on M1 to M7, power on M8 and M9 | widest channel 11.988 um, die 605.232 x 210.060 um, no detailed-route violation, sign-off's routing check passes with M7 for signals and M9 for power | `runs/top_route_4`, `runs/signoff_top_4` | `5a68687` |
+| SLVT share | at most 35% of cells | lane 28.1% (11,984 of 42,634), top 21.1% (6,956 of 32,967) | `runs/signoff_lane_3`, `runs/top_route_4` | `5a68687` |
 | Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 533.0 ps (`clk_core`), 563.4 ps (`clk_half`), 557.1 ps (`clk_qtr`) | `runs/flat_top_5` | `1243774` |
 | Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 77.4 ps (SS), crossing pairs -21.9 to +36.4 ps (SS) and -17.4 to +26.5 ps (FF) | `runs/flat_top_5` | `1243774` |
 | Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.07%, VSS 1.03% (estimate: SRAM power as stated) | `runs/signoff_lane_3`, `runs/signoff_top_4` | `f7398d9` |
