@@ -68,6 +68,9 @@ wire length 569,770 um; power 136.84 mW. The project's measurement of the
 final database (``measure.txt``, ``scripts/measure.tcl``): 32,967 standard
 cells of the top's own (31,427 in route 3), LVT 24.8%, RVT 54.1%, SLVT 21.1%
 (limit 35%); every channel between macros within 11.988 um (limit 12).
+Scan flush of the final netlist with the lane's linked in (``make
+scan-flush-top``, ``scan_flush.txt``): 36 chains, 27,077 flip-flops, 1,173
+shift cycles, 0 failing.
 
 Open from this run, for the next rebuild:
 
