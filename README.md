@@ -46,7 +46,7 @@ flow's own timing are not sign-off figures.
 | Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 533.0 ps (`clk_core`), 563.4 ps (`clk_half`), 557.1 ps (`clk_qtr`) | `runs/flat_top_5` | `1243774` |
 | Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 77.4 ps (SS), crossing pairs -21.9 to +36.4 ps (SS) and -17.4 to +26.5 ps (FF) | `runs/flat_top_5` | `1243774` |
 | Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.07%, VSS 1.03% (estimate: SRAM power as stated) | `runs/signoff_lane_3`, `runs/signoff_top_4` | `f7398d9` |
-| Scan | four chains a lane, four in the top, flushed | all 36 chains (27,077 flip-flops) flush on the routed top | `runs/top_route_3` | `b742a22` |
+| Scan | four chains a lane, four in the top, flushed | all 36 chains (27,077 flip-flops) flush on the routed top, the lane's 4 chains (3,041) on the routed lane | `runs/top_route_4`, `runs/signoff_lane_3` | `5bf5b0d` |
 | Verification | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage and mutants pass at both levels, top survivors 4 of 30 and 2 of 20 | `runs/signoff_lane_2`, `runs/signoff_top_3` | `ff975f6`, `b742a22` |
 
 The planned sizes are the sizes measured at `NTAPS` 2, which replace the first estimates
