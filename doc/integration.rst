@@ -443,8 +443,8 @@ ECO stage) with the routed lane of ``runs/lane_eco_1``.
 * The sign-off of the top, in three runs side by side (``runs/signoff_top_4``).
   Every group but slack passes, and gate-level simulation and LVS pass. Open
   is slack: setup -9.0 ps at SS on 10 endpoints, hold -3.6 ps at FF on 2 SRAM
-  pins in func and -7.5 ps at FF on 65 AXI inputs in shift. DRC of this
-  database was still running when this was written.
+  pins in func and -7.5 ps at FF on 65 AXI inputs in shift. DRC passes on
+  269 of the die's 1,342 windows.
 * Flat timing of both levels in both modes at SS and FF, with every register
   measured, and the hand-off clock table (``runs/flat_top_5``). No endpoint
   inside a lane fails. The top misses setup by 17.5 ps at SS on the core

@@ -32,7 +32,7 @@ flow's own timing are not sign-off figures.
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
 | Lane sign-off | `SIGNOFF PASS` | PASS, 27 checks, with the lane clock budget | `runs/signoff_lane_3` | `f7398d9` |
-| Top sign-off | `SIGNOFF PASS` | not signed off: every group but slack passes (electrical now met), LVS and gate-level simulation pass, DRC running at this landing | `runs/signoff_top_4` | `f7398d9` |
+| Top sign-off | `SIGNOFF PASS` | not signed off: every group but slack passes (electrical now met), LVS, gate-level simulation and DRC pass | `runs/signoff_top_4` | `f7398d9` |
 | Lane timing | 1.0 GHz, setup at SS (0.63 V, 100 C), hold at SS and FF | setup +22.0 ps, hold +12.9 ps, with the lane clock budget as inter-clock uncertainty | `runs/signoff_lane_3` | `f7398d9` |
 | Top timing | as the lane | setup -9.0 ps at SS (10 endpoints), hold -3.6 ps at FF in func (2 endpoints) and -7.5 ps at FF in shift (65 AXI inputs) | `runs/signoff_top_4` | `f7398d9` |
 | Flat timing, both levels | as the lane, every register measured in both modes | no endpoint inside a lane fails (tap hand-off +47.3 ps at FF, was -14.4); the top misses setup by 17.5 ps at SS (`rst_core_n` chain) and hold by 11.9 ps at FF in shift (AXI inputs) | `runs/flat_top_5` | `1243774` |
@@ -134,7 +134,6 @@ the mutants that survive and what the project's own checks do not cover.
 - The broadcast repeaters (`flow/meq_top/bus_repeaters.tcl`) give the resets a chain
   of four BUFx4 from the west end of the row. A stronger pair buffer for the resets,
   or their source at the row's centre, is the change to try.
-- Top DRC of `runs/signoff_top_4` was still running at this landing.
 - No `make signoff` run has rebuilt both levels from an empty `build/`. The rules now
   judge each stage by the content of its inputs (`scripts/stage.py`), and `make
   signoff` runs every stage and check in order and resumes after a stop, but the
