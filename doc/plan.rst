@@ -810,6 +810,17 @@ top of ``runs/top_place_7``) are removed first. Left to repair, one bit had
 been a single inverter driving the eight lanes over 655 um (533 ps of slew at
 SS, ``runs/signoff_top_3``).
 
+The pair buffers are BUFx4, except on the three lane resets, which get
+BUFx12f. A reset reaches the reset registers of every lane in one cycle of
+its clock, from the top's reset synchronizer in the west column to lanes 6
+and 7 through four pair buffers. The lanes' timing views give each input pin
+one setup time, written for one input slew, so the top's sign-off does not
+see the slew at a lane pin; flat timing does. Behind BUFx4 the pins of the
+far lanes had 100 to 150 ps of slew at SS, the chain took 675 ps from the
+synchronizer to lane 6's pin, and flat timing missed setup by 17.5 ps on the
+reset registers of lanes 6 and 7 (``runs/flat_top_5``). Every other
+broadcast bit passed flat timing at SS and FF in that run behind BUFx4.
+
 Power
 =====
 

@@ -26,6 +26,12 @@ namespace eval meq_bus {
   # lane input pins that every lane shares
   variable pin_pattern {^(rst_(core|half|qtr)_n|err_valid|err_data\[\d+\]|cfg_we|cfg_addr\[\d+\]|cfg_wdata\[\d+\]|tap_addr\[\d+\]|tap_wdata\[\d+\]|tap_snap|scan_mode|scan_en)$}
   variable cell BUFx4_ASAP7_75t_R
+  # The lane resets reach the reset registers of every lane in one cycle of
+  # their clock, and the lanes' views give those pins a setup time for one
+  # input slew only: their buffers are stronger, so that the slew at every
+  # lane pin stays low (runs/flat_top_5 missed 17.5 ps at SS behind BUFx4).
+  variable reset_pattern {^rst_(core|half|qtr)_n$}
+  variable reset_cell BUFx12f_ASAP7_75t_R
   # instances added by placement's repair, which the structure replaces
   variable repair_pattern {^(place|wire|rebuffer|split)\d+$}
   # the buffers' row, just above the lane row (um)
@@ -108,16 +114,22 @@ proc meq_bus::net_centre_x {net} {
   utl::error FLW 871 "bus repeaters: net [$net getName] has no driver"
 }
 
+proc meq_bus::master {name} {
+  set lib_cell [[ord::get_db] findMaster $name]
+  if {$lib_cell eq "NULL"} {
+    utl::error FLW 872 "bus repeaters: no cell $name"
+  }
+  return $lib_cell
+}
+
 proc meq_bus::build {} {
   variable pin_pattern
   variable cell
+  variable reset_pattern
+  variable reset_cell
   variable row_offset
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set lib_cell [[ord::get_db] findMaster $cell]
-  if {$lib_cell eq "NULL"} {
-    utl::error FLW 872 "bus repeaters: no cell $cell"
-  }
   set lanes [lanes $block]
   set row_top [[[lindex $lanes 0] getBBox] yMax]
   set y [expr {$row_top + int($row_offset * $dbu)}]
@@ -147,6 +159,7 @@ proc meq_bus::build {} {
     }
     # one buffer between the pins of each pair, the chain from the pair
     # nearest the source
+    set lib_cell [master [expr {[regexp $reset_pattern $name] ? $reset_cell : $cell}]]
     regsub -all {[\[\]]} $name _ base
     set base [string trimright $base _]
     set buffers {}

@@ -1,10 +1,11 @@
 # Timing ECO on the routed top, one corner a session (CORNERS names it).
 #
 # Reads ECO_IN from the results folder with the extracted parasitics of that
-# corner (ECO_SPEF), repairs slew, capacitance and fanout (ECO_REPAIR_DESIGN =
-# 1; repeaters on wires longer than ECO_MAX_WIRE um if set), repairs hold (and
-# setup, ECO_SETUP = 1) with the clock
-# cells held, legalizes only the new and resized cells, destroys the wires of
+# corner (ECO_SPEF) and the constraints of one mode (ECO_SDC), applies the
+# edits of ECO_EDITS (a Tcl file) if set, repairs slew, capacitance and fanout
+# (ECO_REPAIR_DESIGN = 1; repeaters on wires longer than ECO_MAX_WIRE um if
+# set), repairs hold (and setup with ECO_SETUP_MARGIN ps to spare, ECO_SETUP =
+# 1) with the clock cells held, legalizes only the new and resized cells, destroys the wires of
 # every net whose pins changed or moved, routes them again (incremental
 # global route, then detailed route, stopped after ECO_DRT_END_ITERATION
 # iterations if set; ECO_ROUTE = 0 leaves routing and fill to a later
@@ -14,15 +15,66 @@ source flow/common/clock_hold.tcl
 if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 951 "eco: one corner a session, CORNERS is '$::env(CORNERS)'"
 }
-set corner $::env(CORNERS)
-load_design $::env(ECO_IN) 6_final.sdc
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
 if {![file exists $::env(ECO_SPEF)]} {
   utl::error FLW 952 "eco: no parasitics $::env(ECO_SPEF)"
 }
+# The database is read as load_design reads it, but with the constraints of
+# ECO_SDC alone: a shift session must not inherit the functional clocks and
+# port budgets of 6_final.sdc. The port budgets count from the clocks' mean
+# arrival at the registers, which needs the parasitics before the
+# constraints; a port load set after the parasitics needs them read again.
+source_env_var_if_exists PLATFORM_TCL
+
+# The kit's clock gates put their test-enable condition on a CLK to GCLK arc
+# that has a fall only. With SE held at 1 in shift that condition is true, so
+# the timer drops the gate's unconditional arc, no rising edge passes any gate,
+# and a shift session would find no register clocked. As in the flat timing
+# script, the sequential libraries are read from copies without that
+# condition (in the objects folder); with SE at 0 the condition depends on
+# ENA alone, so func sessions time the same.
+proc eco_gate_libraries {libraries} {
+  set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  set folder $::env(OBJECTS_DIR)/eco_liberty
+  file mkdir $folder
+  set result {}
+  foreach library $libraries {
+    if {![string match *_SEQ_* [file tail $library]]} {
+      lappend result $library
+      continue
+    }
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    set gates [regexp -all {\ycell \(ICG} $text]
+    set removed [regsub -all $pattern $text {\1} text]
+    if {!$gates || $removed != $gates} {
+      utl::error FLW 956 "eco: $library: $removed test-enable conditions removed for $gates clock gate cells"
+    }
+    set copy $folder/[file tail $library]
+    set channel [open $copy.[pid] w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $copy.[pid] $copy
+    lappend result $copy
+  }
+  return $result
+}
+set key "[string toupper $::env(CORNERS)]_LIB_FILES"
+set ::env($key) [eco_gate_libraries $::env($key)]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# read_liberty.tcl unsets a global named corner
+set ::corner $::env(CORNERS)
+read_db {*}[hier_options] $::env(RESULTS_DIR)/$::env(ECO_IN)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+read_spef $::env(ECO_SPEF)
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_summary {label} {
   utl::info FLW 953 [format "eco %s at the %s corner: worst setup %.1f ps, worst hold %.1f ps" $label \
@@ -43,6 +95,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# edits by name, such as a stronger driver, before the repair; the cells they
+# resize or add are legalized and their nets routed again like the repair's
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+}
+
 # only new and resized cells may move: the rest are LOCKED around the
 # legalization and PLACED again after it
 hold_clock_tree 1
@@ -58,7 +116,8 @@ if {([info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)) \
   repair_design {*}$design_args
 }
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+  repair_timing -setup -setup_margin $setup_margin -max_iterations 300 -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set unlocked {}

@@ -179,23 +179,32 @@ top-final-picture: $(TOP_RESULTS)/6_final.gds
 	  PICTURE_ODB=6_final.odb PICTURE_CSV=$(abspath $(TOP_REPORTS))/picture_final.csv
 	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_REPORTS)/picture_final.csv $(TOP_REPORTS)/top_final.png 1400
 
-# Timing ECO on the routed top (flow/meq_top/eco.tcl), one corner a session
-# in the order of ECO_CORNERS, each from the database of the one before. It
-# starts from the routed database (6_1_fill_route.odb), writes 6_1_fill.odb,
-# and the final report and GDS follow again; sign-off reads the 6_final files
-# it leaves. The parasitics are the flow's own extraction of the routed
-# database (6_final_route.spef) for every corner, since ASAP7 has one set of
-# extraction rules, unless ECO_SPEF_DIR names a folder of CORNER.spef files
-# (SS.spef, FF.spef, as a signoff run's parasitics folder holds them; a signoff
-# run empties its folder, so copy them elsewhere first). Every ECO_ variable
-# (eco.tcl reads ECO_MAX_WIRE, ECO_REPAIR_DESIGN, ECO_SETUP and
+# Timing ECO on the routed top (flow/meq_top/eco.tcl), one corner and one
+# mode a session, in the order of ECO_SESSIONS (corner:mode), each from the
+# database of the one before. It starts from the routed database
+# (6_1_fill_route.odb), writes 6_1_fill.odb, and the final report and GDS
+# follow again; sign-off reads the 6_final files it leaves. A func session
+# reads the flow's constraints, a shift session sign-off's shift constraints,
+# whose port budgets count from scan_clk's mean arrival: the flow's other
+# stages repair hold in the functional mode only. The parasitics are the
+# flow's own extraction of the routed database (6_final_route.spef) for every
+# corner, since ASAP7 has one set of extraction rules, unless ECO_SPEF_DIR
+# names a folder of CORNER.spef files (SS.spef, FF.spef, as a signoff run's
+# parasitics folder holds them; a signoff run empties its folder, so copy them
+# elsewhere first). Every ECO_ variable (eco.tcl reads ECO_EDITS,
+# ECO_MAX_WIRE, ECO_REPAIR_DESIGN, ECO_SETUP, ECO_SETUP_MARGIN and
 # ECO_DRT_END_ITERATION from the environment) is part of the stage's stamp.
 # Slew, capacitance and fanout are repaired in every session (the slow one
-# binds), setup in the slow one, hold in each, and only the last session
-# routes: detailed routing reroutes the whole top from its guides.
+# binds), setup in the slow one with ECO_SETUP_MARGIN ps to spare (the flow's
+# extraction read setup 9.9 ps better than sign-off's after the first ECO,
+# runs/signoff_top_4), hold in each, and only the last session routes:
+# detailed routing reroutes the whole top from its guides.
 ECO_SPEF_DIR ?=
-ECO_CORNERS ?= slow fast
+ECO_SESSIONS ?= slow:func fast:func fast:shift
 ECO_REPAIR_DESIGN ?= 1
+ECO_SETUP_MARGIN ?= 15
+ECO_EDITS ?=
+ECO_CORNERS = $(sort $(foreach session,$(ECO_SESSIONS),$(firstword $(subst :, ,$(session)))))
 TOP_ECO_SPEF = $(if $(ECO_SPEF_DIR),$(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(if $(filter fast,$(corner)),FF,SS).spef),$(TOP_RESULTS)/6_final_route.spef)
 TOP_ECO_SPEF_OF_CORNER = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))/$$(echo $$corner | sed "s/fast/FF/; s/slow/SS/").spef,$(abspath $(TOP_RESULTS))/6_final_route.spef)
 
@@ -204,16 +213,18 @@ $(TOP_RESULTS)/top-eco.stamp: $(TOP_RESULTS)/top-final.stamp FORCE
 	    $(foreach name,$(sort $(filter ECO_%,$(.VARIABLES))),'$(name)=$($(name))') \
 	  --inputs $(TOP_CONFIG) $(addprefix $(TOP_RESULTS)/,6_1_fill_route.odb 6_final.sdc) $(TOP_ECO_SPEF) \
 	    $(TOP_LANE_VIEWS) $(TOP_LANE_GDS) $(TOP_CONSTRAINTS) flow/meq_top/eco.tcl flow/common/clock_hold.tcl \
-	    $(TOP_FINAL_HOOKS) \
+	    $(TOP_FINAL_HOOKS) $(ECO_EDITS) constraints/meq_top.shift.sdc \
 	  --outputs $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds 6_final.v 6_final.spef) \
 	  -- 'cp $(TOP_RESULTS)/6_1_fill_route.odb $(TOP_RESULTS)/6_1_eco_in.odb && \
-	    for corner in $(ECO_CORNERS); do \
+	    for session in $(ECO_SESSIONS); do \
+	      corner=$${session%%:*}; mode=$${session##*:}; \
 	      rm -f $(TOP_RESULTS)/6_1_eco_out.odb; \
-	      $(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$corner CORNERS=$$corner \
+	      $(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_$${corner}_$$mode CORNERS=$$corner \
 	        ECO_IN=6_1_eco_in.odb ECO_OUT=6_1_eco_out.odb ECO_SPEF=$(TOP_ECO_SPEF_OF_CORNER) \
-	        ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP=$$(test $$corner = slow && echo 1 || echo 0) \
-	        ECO_ROUTE=$$(test $$corner = $(lastword $(ECO_CORNERS)) && echo 1 || echo 0) \
-	        ECO_SDC=constraints/meq_top.flow.sdc || exit 1; \
+	        ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP=$$(test $$session = slow:func && echo 1 || echo 0) \
+	        ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EDITS=$$(test $$session = $(firstword $(ECO_SESSIONS)) && echo "$(ECO_EDITS)") \
+	        ECO_ROUTE=$$(test $$session = $(lastword $(ECO_SESSIONS)) && echo 1 || echo 0) \
+	        ECO_SDC=$$(test $$mode = shift && echo constraints/meq_top.shift.sdc || echo constraints/meq_top.flow.sdc) || exit 1; \
 	      test -f $(TOP_RESULTS)/6_1_eco_out.odb || exit 1; \
 	      mv $(TOP_RESULTS)/6_1_eco_out.odb $(TOP_RESULTS)/6_1_eco_in.odb; \
 	    done && \
