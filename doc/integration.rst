@@ -146,23 +146,23 @@ The specification limits the insertion delay at the latest register to
 neighbours balance their clocks to the block's insertion delay. Every port
 budget counts from the mean arrival at the registers, so a neighbour balances
 to the mean. The figures below are from the latest run, the flat timing of
-the routed top with the routed lanes in ``runs/flat_top_5``, as its hand-off
+the routed top with the routed lanes in ``runs/flat_top_6``, as its hand-off
 clock table (``doc/clock_table.rst``) gives them.
 
 ============= ========================= ========================= ===========
 Clock         SS min / mean / max, ps   FF min / mean / max, ps   Limit, ps
 ============= ========================= ========================= ===========
-``clk_core``  496.7 / 512.6 / 533.0     282.8 / 331.5 / 347.5     600
-``clk_half``  486.0 / 501.6 / 563.4     313.9 / 326.5 / 365.2     710
-``clk_qtr``   501.0 / 512.1 / 557.1     315.3 / 324.2 / 356.7     710
-``scan_clk``  497.2 / 522.9 / 574.6     289.6 / 336.0 / 372.0     none
+``clk_core``  496.7 / 512.9 / 533.1     282.8 / 331.6 / 347.3     600
+``clk_half``  486.2 / 501.1 / 563.4     314.1 / 326.1 / 365.2     710
+``clk_qtr``   500.7 / 511.7 / 557.1     315.1 / 324.0 / 356.7     710
+``scan_clk``  497.5 / 522.9 / 574.7     289.6 / 336.0 / 372.0     none
 ============= ========================= ========================= ===========
 
-The skew within a clock is at most 77.4 ps (``clk_half`` and ``scan_clk``,
-SS) against 100 ps, and crossing register pairs are within -21.9 to +36.4 ps
-at SS and -17.4 to +26.5 ps at FF against 60 ps (``runs/flat_top_5``).
-Sign-off, which times the lanes by their timing views, passes its clock
-checks (``runs/signoff_top_4``).
+The skew within a clock is at most 77.2 ps at SS (``clk_half`` and
+``scan_clk``) and 82.4 ps at FF (``scan_clk``) against 100 ps, and crossing
+register pairs are within -21.8 to +38.1 ps at SS and -17.5 to +27.7 ps at
+FF against 60 ps (``runs/flat_top_6``). Sign-off, which times the lanes by
+their timing views, passes its clock checks (``runs/signoff_top_5``).
 
 Phase of the divided clocks and ``div_sync``
 --------------------------------------------
@@ -261,9 +261,8 @@ delay of 500 ps from the pin to the first stage of their synchronizer, which
 does not count the clock latency, and they have no hold check. The margins
 that the budgets leave inside the block are derived in the equalizer
 specification (Sizes and margins). Sign-off's sdc and constrained checks pass
-with these budgets, and setup is met at every port (``runs/signoff_top_3``).
-The worst hold miss at FF is between two of the block's own registers (see
-What was run).
+with these budgets, and slack passes at every port in both modes
+(``runs/signoff_top_5``).
 
 Resets
 ======
@@ -387,11 +386,11 @@ Each SRAM is counted at 3 mW.
 ============================== ================= =========================
 Figure                         Value             Run
 ============================== ================= =========================
-static IR drop, top, VDD       1.07% (limit 2%)  ``runs/signoff_top_3``
-static IR drop, top, VSS       1.04% (limit 2%)  ``runs/signoff_top_3``
-static IR drop, lane           passes (limit 1%) ``runs/signoff_lane_2``
-power, whole block             136.5 mW          ``runs/signoff_top_3``
-power, one lane                11.21 mW          ``runs/signoff_lane_2``
+static IR drop, top, VDD       1.07% (limit 2%)  ``runs/signoff_top_5``
+static IR drop, top, VSS       1.03% (limit 2%)  ``runs/signoff_top_5``
+static IR drop, lane           passes (limit 1%) ``runs/signoff_lane_3``
+power, whole block             136.85 mW         ``runs/signoff_top_5``
+power, one lane                11.24 mW          ``runs/signoff_lane_3``
 ============================== ================= =========================
 
 The power comes from the activity of the top testbench's sustained workload
@@ -436,23 +435,22 @@ boxes by their LEF pins.
 What was run
 ============
 
-The following was run on the routed top of ``runs/top_route_4`` (after its
-ECO stage) with the routed lane of ``runs/lane_eco_1``.
+The following was run on the routed top of ``runs/top_eco_2`` (the top of
+``runs/top_route_4`` after two ECO rounds) with the routed lane of
+``runs/lane_eco_1``.
 
 * The whole sign-off of the lane, which passes (``runs/signoff_lane_3``).
-* The sign-off of the top, in three runs side by side (``runs/signoff_top_4``).
-  Every group but slack passes, and gate-level simulation and LVS pass. Open
-  is slack: setup -9.0 ps at SS on 10 endpoints, hold -3.6 ps at FF on 2 SRAM
-  pins in func and -7.5 ps at FF on 65 AXI inputs in shift. DRC passes on
-  269 of the die's 1,342 windows.
+* The whole sign-off of the top, which passes (``runs/signoff_top_5``):
+  setup +10.7 ps at SS, hold +14.8 ps at FF in both modes; DRC on 269 of
+  the die's 1,342 windows, LVS and gate-level simulation pass.
 * Flat timing of both levels in both modes at SS and FF, with every register
-  measured, and the hand-off clock table (``runs/flat_top_5``). No endpoint
-  inside a lane fails. The top misses setup by 17.5 ps at SS on the core
-  reset's path into lanes 6 and 7, and hold at FF on AXI inputs (-1.7 ps in
-  func, -11.9 ps in shift) and on 2 SRAM pins.
+  measured, and the hand-off clock table (``runs/flat_top_6``). It passes:
+  no endpoint fails in any clock pair.
 * The lane clock budget check at SS and FF, which passes at every lane
-  (``runs/flat_top_5``).
-* The scan flush and the measurements of the lane (``runs/signoff_lane_3``).
+  (``runs/top_eco_2``).
+* The scan flush of the top's final netlist (36 chains, ``runs/top_eco_2``),
+  and the scan flush and the measurements of the lane
+  (``runs/signoff_lane_3``).
 
 The following was not run, or gave no result.
 
@@ -460,8 +458,8 @@ The following was not run, or gave no result.
   ``runs/top_route_3`` and ``runs/lane_route_3`` into a test folder; those
   views were read back only briefly (pin counts and a few arcs).
 * The closing ``make signoff`` run, which rebuilds both levels from an empty
-  build folder. ``runs/top_route_4`` and ``runs/lane_eco_1`` were built by the
-  same commands run by hand in work folders of their own.
+  build folder, has not finished. ``runs/top_eco_2`` and ``runs/lane_eco_1``
+  were built by the same commands run by hand in work folders of their own.
 * Flat timing at TT, and timing of the SRAMs with corner views, which the kit
   does not provide.
 * A timing check of the capture cycle, and an LVS with devices. The kit has

@@ -32,6 +32,7 @@ lane_route_4  lane     2      6_final     +17.1     0       +11.5     0      0  
 lane_route_5  lane     2      6_final     n/a       n/a     n/a       0      0         n/a
 lane_eco_1    lane     2      6_final     +22.0     0       +12.9     0      0         5,412
 top_route_4   top      2      6_final     -9.0      -38     -7.5      0      0         127,135
+top_eco_2     top      2      6_final     +10.7     0       +14.8     0      0         127,135
 ============  =======  =====  ==========  ========  ======  ========  =====  ========  ==========
 
 Runs that measured rather than built:
@@ -50,6 +51,8 @@ flat_top_5      routed top of top_route_4: no endpoint inside a lane fails; the
 hold_buffers_1  the top's 2,286 hold buffers by clock pair and kind of path:
                 1,083 at SRAM inputs, 706 on crossings, 200 at AXI inputs,
                 293 on scan hops, 2 on lane outputs
+flat_top_6      routed top of top_eco_2: flat timing passes in func and shift at
+                SS and FF, every register measured; clock table met
 ==============  ==================================================================
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
@@ -62,7 +65,8 @@ slow hold session and hold from their fast one.
 lane_route_4's slack is sign-off's (it failed electrical, see its record);
 lane_route_5's sign-off was stopped after its timing groups (electrical
 failed again); lane_eco_1's slack is runs/signoff_lane_3's and
-top_route_4's runs/signoff_top_4's.
+top_route_4's runs/signoff_top_4's and top_eco_2's runs/signoff_top_5's
+(SIGNOFF PASS meq_top).
 top_route_1's, top_route_2's and top_route_3's slack is sign-off's
 (runs/signoff_top_1, runs/signoff_top_2, runs/signoff_top_3; TNS is the sum of the failing setup endpoints), its DRC
 count the detailed router's, its area the die's. The top's overflow is from a global route of its placed

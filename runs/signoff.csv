@@ -16,16 +16,16 @@ meq_top,bench_loop_cycles,30
 meq_top,bench_out_gsps,4
 meq_top,bench_steady_from_ns,13026
 meq_top,bench_steady_to_ns,17122
-meq_top,cell_area_um2,4259.85
+meq_top,cell_area_um2,4274.29
 meq_top,core_area_um2,127135
 meq_top,die_area_um2,127135
 meq_top,excepted_endpoints,24
 meq_top,exceptions,8
-meq_top,hold_slack_ns,-0.007536
+meq_top,hold_slack_ns,0.014751
 meq_top,max_delays_ns,0.5
 meq_top,period_ns,1
-meq_top,power_mw,136.842
-meq_top,setup_slack_ns,-0.008973
+meq_top,power_mw,136.845
+meq_top,setup_slack_ns,0.010742
 meq_top,synth_cells,26210
 meq_top,timed_endpoints,15231
-meq_top,wire_length_um,569766
+meq_top,wire_length_um,569653
