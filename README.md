@@ -11,17 +11,19 @@ the tap presets, the tap snapshots and the AXI4-Lite register file. The design i
 implemented in ASAP7 at 1.0 GHz, with eight copies of the hardened lane `meq_lane` in a
 row in the top `meq_top`.
 
-<img src="runs/top_route_4/top_final.png" alt="The routed top, cells coloured by unit" width="560">
+<img src="runs/top_eco_2/top_final.png" alt="The routed top, cells coloured by unit" width="560">
 
-The picture shows the routed `meq_top` of `runs/top_route_4` (after its ECO stage). The
+The picture shows the routed `meq_top` of `runs/top_eco_2` (after its second ECO round). The
 eight lanes stand in grey along the south edge and the ten SRAMs along the north edge.
 The top's own cells are coloured by unit.
 
-**Status: the lane is signed off, the top is not.** The lane, with the lane clock budget
-in its constraints, passes a whole sign-off run (`SIGNOFF PASS meq_lane`,
-`runs/signoff_lane_3`). The routed top of `runs/top_route_4` passes every sign-off
-group but slack, which misses setup by 9.0 ps at SS and hold by 7.5 ps at FF in shift
-mode (`runs/signoff_top_4`, see Open items). The RTL is frozen at commit `2d52b17`.
+**Status: both levels are signed off; the rebuild by one `make signoff` run and
+release 1.0 are open.** The lane, with the lane clock budget in its constraints, passes
+a whole sign-off run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_3`). The routed top of
+`runs/top_eco_2` passes a whole sign-off run (`SIGNOFF PASS meq_top`,
+`runs/signoff_top_5`), and flat timing of both levels passes in both modes at SS and FF
+(`runs/flat_top_6`). Both were built by the flow's commands run by hand; see Open
+items. The RTL is frozen at commit `2d52b17`.
 
 ## Targets and results
 
@@ -32,21 +34,21 @@ flow's own timing are not sign-off figures.
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
 | Lane sign-off | `SIGNOFF PASS` | PASS, 27 checks, with the lane clock budget | `runs/signoff_lane_3` | `f7398d9` |
-| Top sign-off | `SIGNOFF PASS` | not signed off: every group but slack passes (electrical now met), LVS, gate-level simulation and DRC pass | `runs/signoff_top_4` | `f7398d9` |
+| Top sign-off | `SIGNOFF PASS` | PASS, 29 checks, DRC, LVS and gate-level simulation included | `runs/signoff_top_5` | `26b11a9` |
 | Lane timing | 1.0 GHz, setup at SS (0.63 V, 100 C), hold at SS and FF | setup +22.0 ps, hold +12.9 ps, with the lane clock budget as inter-clock uncertainty | `runs/signoff_lane_3` | `f7398d9` |
-| Top timing | as the lane | setup -9.0 ps at SS (10 endpoints), hold -3.6 ps at FF in func (2 endpoints) and -7.5 ps at FF in shift (65 AXI inputs) | `runs/signoff_top_4` | `f7398d9` |
-| Flat timing, both levels | as the lane, every register measured in both modes | no endpoint inside a lane fails (tap hand-off +47.3 ps at FF, was -14.4); the top misses setup by 17.5 ps at SS (`rst_core_n` chain) and hold by 11.9 ps at FF in shift (AXI inputs) | `runs/flat_top_5` | `1243774` |
+| Top timing | as the lane | setup +10.7 ps at SS, hold +14.8 ps at FF in func and in shift | `runs/signoff_top_5` | `26b11a9` |
+| Flat timing, both levels | as the lane, every register measured in both modes | passes in func and shift at SS and FF: setup +10.7 ps at SS, hold +8.1 ps at FF in shift, +11.5 ps in func | `runs/flat_top_6` | `26b11a9` |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out | `runs/signoff_top_3` (`runs/signoff.csv`) | `b742a22` |
 | Adaptation loop | at most 40 `clk_core` cycles (10 `clk_qtr`) | 30 measured at the ports (29 by design) | `runs/signoff_top_3` (`runs/signoff.csv`) | `b742a22` |
 | Lane size | plan 42,724 synthesized and 42,634 routed (first estimate 27,000 placed) | 42,724 synthesized, 42,634 routed (1,506 more hold buffers with the lane clock budget), size check passes | `runs/signoff_lane_3` | `f7398d9` |
-| Top size | plan 26,210 synthesized and 31,427 routed own cells (first estimate 15,000 placed) | 26,210 synthesized, 32,967 routed (576 broadcast repeaters, ECO), size check passes | `runs/signoff_top_4`, `runs/top_route_4` | `5a68687` |
+| Top size | plan 26,210 synthesized and 31,427 routed own cells (first estimate 15,000 placed) | 26,210 synthesized, 33,136 routed (576 broadcast repeaters, two ECO rounds), size check passes | `runs/signoff_top_5`, `runs/top_eco_2` | `26b11a9` |
 | Lane floorplan | 58% utilization, twice as tall as wide, M1 to M6; die 9,440 to 9,820 um2 | 69.39 x 138.78 um (9,629.9 um2), 5,412.3 um2 of cells in a 9,185 um2 core (58.9%, with taps 59.4%), sign-off's routing check passes with M6 as the top layer | `runs/signoff_lane_3` | `f7398d9` |
-| Top channels | at most 12 um, signals on M1 to M7, power on M8 and M9 | widest channel 11.988 um, die 605.232 x 210.060 um, no detailed-route violation, sign-off's routing check passes with M7 for signals and M9 for power | `runs/top_route_4`, `runs/signoff_top_4` | `5a68687` |
-| SLVT share | at most 35% of cells | lane 28.1% (11,984 of 42,634), top 21.1% (6,956 of 32,967) | `runs/signoff_lane_3`, `runs/top_route_4` | `5a68687` |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 533.0 ps (`clk_core`), 563.4 ps (`clk_half`), 557.1 ps (`clk_qtr`) | `runs/flat_top_5` | `1243774` |
-| Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 77.4 ps (SS), crossing pairs -21.9 to +36.4 ps (SS) and -17.4 to +26.5 ps (FF) | `runs/flat_top_5` | `1243774` |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.07%, VSS 1.03% (estimate: SRAM power as stated) | `runs/signoff_lane_3`, `runs/signoff_top_4` | `f7398d9` |
-| Scan | four chains a lane, four in the top, flushed | all 36 chains (27,077 flip-flops) flush on the routed top, the lane's 4 chains (3,041) on the routed lane | `runs/top_route_4`, `runs/signoff_lane_3` | `5bf5b0d` |
+| Top channels | at most 12 um, signals on M1 to M7, power on M8 and M9 | widest channel 11.988 um, die 605.232 x 210.060 um, no detailed-route violation, sign-off's routing check passes with M7 for signals and M9 for power | `runs/top_eco_2`, `runs/signoff_top_5` | `26b11a9` |
+| SLVT share | at most 35% of cells | lane 28.1% (11,984 of 42,634), top 21.0% (6,969 of 33,136) | `runs/signoff_lane_3`, `runs/top_eco_2` | `5a68687`, `26b11a9` |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 533.1 ps (`clk_core`), 563.4 ps (`clk_half`), 557.1 ps (`clk_qtr`) | `runs/flat_top_6` | `26b11a9` |
+| Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 77.2 ps (SS) and 82.4 ps (FF, `scan_clk`), crossing pairs -21.8 to +38.1 ps (SS) and -17.5 to +27.7 ps (FF) | `runs/flat_top_6` | `26b11a9` |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.07%, VSS 1.03% (estimate: SRAM power as stated) | `runs/signoff_lane_3`, `runs/signoff_top_5` | `f7398d9`, `26b11a9` |
+| Scan | four chains a lane, four in the top, flushed | all 36 chains (27,077 flip-flops) flush on the routed top, the lane's 4 chains (3,041) on the routed lane | `runs/top_eco_2`, `runs/signoff_lane_3` | `26b11a9`, `5bf5b0d` |
 | Verification | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage and mutants pass at both levels, top survivors 4 of 30 and 2 of 20 | `runs/signoff_lane_2`, `runs/signoff_top_3` | `ff975f6`, `b742a22` |
 
 The planned sizes are the sizes measured at `NTAPS` 2, which replace the first estimates
@@ -56,9 +58,12 @@ passes at both levels.
 
 ### Closing run
 
-**To be filled in from the closing run.** No `make signoff` run has finished yet. When
-one has, its run folder, its commit and its figures go here, and they replace every row
-above that it measures again.
+**To be filled in from the closing run.** No `make signoff` run has finished yet. One
+was started from an empty `build/` of a fresh clone at 01:30 on 2026-12-22 (commit
+`f140f96`, with the top's ECO changes of `0b4105e` and `5b3ad20` pulled in before the
+top's stages ran). Its lane flow passed in 110 minutes, and its top flow was running when
+this README was written. When it has finished, its run folder, its commit and its
+figures go here, and they replace every row above that it measures again.
 
 ## Commands
 
@@ -113,34 +118,28 @@ with numpy, and the installed `signoff` command, which is the sign-off. Only
 
 ## Open items
 
-`signoff/pending` lists the one sign-off item of the top that is not met. The project's
-own checks and the rebuild by one `make signoff` run are listed after it.
-`runs/incidents.rst` gives the detail of earlier items, and `doc/verification.rst` gives
-the mutants that survive and what the project's own checks do not cover.
+`signoff/pending` is empty. What is open is the rebuild by one `make signoff` run, the
+release, and the weaknesses below. `runs/incidents.rst` gives the detail of earlier
+items, and `doc/verification.rst` gives the mutants that survive and what the project's
+own checks do not cover.
 
-- `meq_top:slack` (`runs/signoff_top_4`). Setup misses by 9.0 ps at SS on 10 endpoints
-  (`u_regs/restart` into `u_combine/hold_data`, through a chain of the placer's LVT
-  buffers). Hold misses by 3.6 ps at FF in func on 2 SRAM write-data pins, and by 7.5 ps
-  at FF in shift on 65 AXI input paths. In shift the port budgets count from the mean
-  `scan_clk` arrival, which the `clk_core` registers set, while the AXI registers are on
-  the `clk_half` tree, and no stage of the flow repairs hold in shift mode. A second ECO
-  round with a hold session in shift mode is the next step.
-- Flat timing of the routed top (`runs/flat_top_5`). No endpoint inside a lane fails.
-  At SS, setup misses by 17.5 ps on 4 `clk_core` paths from the core reset register
-  through the four pair buffers of `rst_core_n` into lane 6 and 7 registers, which the
-  lane's timing view at its pin does not show to sign-off, and by 9.0 ps on sign-off's
-  own setup path. At FF, hold misses by 1.7 ps on 6 AXI inputs in func, 3.6 ps on 2 SRAM
-  pins, and 11.9 ps on 71 AXI inputs in shift.
-- The broadcast repeaters (`flow/meq_top/bus_repeaters.tcl`) give the resets a chain
-  of four BUFx4 from the west end of the row. A stronger pair buffer for the resets,
-  or their source at the row's centre, is the change to try.
-- No `make signoff` run has rebuilt both levels from an empty `build/`. The rules now
-  judge each stage by the content of its inputs (`scripts/stage.py`), and `make
-  signoff` runs every stage and check in order and resumes after a stop, but the
-  routed lane and top of `runs/lane_eco_1` and `runs/top_route_4` were built by the
-  same commands run by hand in work folders of their own, before the lane's ECO stage
-  was in the rules. The whole run takes about 9 to 10 hours on this machine.
+- No `make signoff` run has rebuilt both levels from an empty `build/` to the end. The
+  signed-off lane (`runs/lane_eco_1`) and top (`runs/top_eco_2`) were built by the
+  flow's commands run by hand in work folders of their own. The run described under
+  Closing run takes about 9 to 10 hours and resumes by its stamps after a stop.
+- Release 1.0 (`signoff run --release` at both levels) is not made. It waits for the
+  closing run, whose figures the release states.
+- The lanes' timing views give each input pin one setup and one hold time, written for
+  one input slew, so the top's sign-off does not see the slew at a lane pin. Flat
+  timing does: behind BUFx4 pair buffers the reset chain into lanes 6 and 7 missed
+  setup by 17.5 ps at SS (`runs/flat_top_5`), and the resets now have BUFx12f pair
+  buffers (`flow/meq_top/bus_repeaters.tcl`).
+- In shift mode the ECO's hold session read -1.6 ps at FF on the AXI inputs where
+  sign-off read -7.5 ps on the same database and parasitics (`runs/top_eco_2`). The
+  cause of the 6 ps difference was not found. The ECO's 15 ps margin covered it, and
+  the ECO stage's checking round repairs any session whose slack is short of 5 ps.
 - Hold buffers: 2,286 of the top's cells in `runs/top_route_3`, counted by class in
   `runs/hold_buffers_1` (1,083 at SRAM inputs, 706 on crossings inside the top, 200 at
   AXI inputs, 293 on scan hops between clock leaves). Their causes are structural, and
-  they are left for later area recovery.
+  they are left for later area recovery. The two ECO rounds of `runs/top_route_4` and `runs/top_eco_2` added 566 more
+  (410 and 156).
