@@ -5,6 +5,39 @@ This file holds the detail behind the open items of the README and the
 incidents that shaped the routed top. Each figure names the run that made it,
 and the runs' own records hold the tool lines.
 
+The items of the first three sections below are closed, and the sections are
+kept as they were written when the items were open. Signal slew was closed by
+the broadcast repeaters (``runs/signoff_top_4``), flat hold inside the lanes
+by the lane clock budget (``runs/flat_top_5``), and hold at FF, with the setup
+and shift-mode hold misses that followed, by the ECO stage's sessions by
+corner and mode (``runs/top_eco_2``, ``SIGNOFF PASS meq_top`` in
+``runs/signoff_top_5``).
+
+Reset chain and the lane views
+------------------------------
+
+Flat timing of ``runs/top_route_4`` missed setup by 17.5 ps at SS on 4
+``clk_core`` endpoints (``runs/flat_top_5``): from the core reset register at
+the west end through the four BUFx4 pair buffers of ``rst_core_n`` into the
+reset registers of lanes 6 and 7. The far lanes' pins had 100 to 150 ps of
+slew. The lanes' timing views give the pin one setup time, written for one
+input slew, so sign-off of the top passed these paths. The reset pair buffers
+are now BUFx12f (``flow/meq_top/bus_repeaters.tcl``, and on the routed top
+``flow/meq_top/eco_reset_drive.tcl``), and flat timing of ``runs/top_eco_2``
+passes (``runs/flat_top_6``).
+
+ECO in shift mode
+-----------------
+
+The first attempt of the second ECO round ran its shift session and found no
+register clocked (worst hold +252.7 ps): with the test enable held at 1 the
+kit's clock gates drop their rising arc in OpenSTA, as the flat timing script
+had found. ``flow/meq_top/eco.tcl`` reads the sequential libraries without
+that condition, and the round was run again from its start. On the same
+database and parasitics the shift session then read -1.6 ps of hold at FF on
+the AXI inputs where sign-off had read -7.5 ps; the cause of that difference
+was not found.
+
 Hold at FF
 ----------
 
