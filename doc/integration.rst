@@ -454,9 +454,9 @@ The following was run on the routed top of ``runs/top_eco_2`` (the top of
 
 The following was not run, or gave no result.
 
-* ``make views`` on these databases. It was run on the databases of
-  ``runs/top_route_3`` and ``runs/lane_route_3`` into a test folder; those
-  views were read back only briefly (pin counts and a few arcs).
+* A reading of the views by a chip-level flow. ``make views`` was run on
+  these databases at commit d5bbb1c and wrote every file of both levels with
+  its manifest; the views were not read back by another tool.
 * The closing ``make signoff`` run, which rebuilds both levels from an empty
   build folder, has not finished. ``runs/top_eco_2`` and ``runs/lane_eco_1``
   were built by the same commands run by hand in work folders of their own.
