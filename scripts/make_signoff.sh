@@ -97,15 +97,78 @@ step() {
   fi
 }
 
+# side NAME... -- FUNCTION: FUNCTION calls step for the named steps, in that
+# order, in the background; joined waits for every such group and takes in
+# their results and rows. Under make -n FUNCTION runs in the foreground.
+side_names=()
+side() {
+  local -a names=()
+  while [[ $1 != -- ]]; do
+    names+=("$1")
+    shift
+  done
+  local function=$2
+  if ((dry_run)); then
+    "$function"
+    return
+  fi
+  (
+    local first=${#rows[@]} index name
+    "$function"
+    for index in "${!names[@]}"; do
+      name=${names[$index]}
+      printf '%s\n' "${result[$name]:-miss}" > "$logs/.$name.result"
+      printf '%s\n' "${rows[$((first + index))]:-}" > "$logs/.$name.row"
+    done
+  ) &
+  side_names+=("${names[@]}")
+}
+
+joined() {
+  local name
+  ((dry_run)) && return
+  wait
+  for name in "${side_names[@]}"; do
+    result[$name]=$(cat "$logs/.$name.result" 2>/dev/null || echo miss)
+    if [[ -s $logs/.$name.row ]] && [[ $(cat "$logs/.$name.row") == "$name "* ]]; then
+      rows+=("$(cat "$logs/.$name.row")")
+    else
+      result[$name]=miss
+      rows+=("$(printf '%-18s %-8s %7s  %s' "$name" "MISS" "-" "ran side by side and left no result")")
+    fi
+    if [[ ${result[$name]} != pass ]]; then
+      misses+=("$name")
+    fi
+    rm -f "$logs/.$name.result" "$logs/.$name.row"
+  done
+  side_names=()
+}
+
+lane_signoff() {
+  step signoff-lane     lane-flow          verdict signoff run -j "$cores" signoff/meq_lane.toml --out build/signoff/meq_lane
+}
+
+top_signoff() {
+  step signoff-top      top-flow           verdict signoff run -j "$cores" signoff/meq_top.toml --out build/signoff/meq_top
+}
+
 signoff_steps() {
-  # the flow: the lane to GDS, its views for the top, the top to GDS with the ECO
+  # the flow: the lane to GDS, its views for the top, the top to GDS with the
+  # ECO; the lane's whole sign-off runs beside the top's flow
   step lane-flow        -                  make "$make_command" --no-print-directory lane-eco
   step lane-views       lane-flow          make "$make_command" --no-print-directory lane-abstract lane-route-report
+  side signoff-lane -- lane_signoff
   step top-flow         lane-views         make "$make_command" --no-print-directory top-eco
-  # the whole sign-off of each level; the top's levels check reads the lane's run
-  step signoff-lane     lane-flow          verdict signoff run -j "$cores" signoff/meq_lane.toml --out build/signoff/meq_lane
-  step signoff-top      top-flow           verdict signoff run -j "$cores" signoff/meq_top.toml --out build/signoff/meq_top
+  joined
+  # the top's whole sign-off, whose levels check reads the lane's run, beside
   # the project's own checks
+  side signoff-top -- top_signoff
+  side scan-flush-lane scan-flush-top reset-sim flat-lane flat-top lane-measure top-measure \
+    top-clock-budget views -- project_checks
+  joined
+}
+
+project_checks() {
   step scan-flush-lane  lane-flow          make "$make_command" --no-print-directory scan-flush-lane
   step scan-flush-top   lane-flow,top-flow make "$make_command" --no-print-directory scan-flush-top
   step reset-sim        -                  make "$make_command" --no-print-directory reset-sim
@@ -119,7 +182,8 @@ signoff_steps() {
 }
 
 # stand-in steps: one passes, one fails on purpose, one needs the failed one,
-# one prints an OPEN verdict, one a PASS verdict, and one passes after the misses
+# one prints an OPEN verdict, one a PASS verdict, one passes after the misses,
+# and two run side by side, one of them failing on purpose
 self_test_steps() {
   step first-pass    -             run true
   step fails         -             run bash -c 'echo "deliberate failure of the summary test"; exit 3'
@@ -127,6 +191,13 @@ self_test_steps() {
   step open-verdict  -             verdict bash -c 'echo "SIGNOFF OPEN demo: all that failed is on the pending list"'
   step pass-verdict  -             verdict bash -c 'echo "SIGNOFF PASS demo: 3 passed"'
   step after-misses  first-pass    run true
+  side side-pass side-fails -- self_test_side
+  joined
+}
+
+self_test_side() {
+  step side-pass     first-pass    run true
+  step side-fails    -             run bash -c 'echo "deliberate failure beside another step"; exit 4'
 }
 
 passing_steps() {
@@ -190,13 +261,13 @@ case ${1:-} in
       failed=1
     fi
     missed_line=$(grep '^FAIL: ' "$summary")
-    for expected in fails needs-failed open-verdict; do
+    for expected in fails needs-failed open-verdict side-fails; do
       if [[ " ${missed_line#*missed: } " != *" $expected "* ]]; then
         echo "self-test: FAIL, the summary does not name $expected as a miss"
         failed=1
       fi
     done
-    for passed in first-pass pass-verdict after-misses; do
+    for passed in first-pass pass-verdict after-misses side-pass; do
       if ! grep -q "^$passed  *pass " "$summary"; then
         echo "self-test: FAIL, the summary does not show $passed as passed"
         failed=1

@@ -77,9 +77,10 @@ synthesis and the top's early sign-off on its synthesized netlist. CI fails when
 these checks fails, unless `signoff/pending` lists that check.
 
 `make signoff` builds both levels from an empty `build/` to GDS, with the ECO stage, and
-runs the whole sign-off at both levels. It then runs the scan flush, the reset
-simulation, flat timing of both levels with the hand-off clock table, the measurements
-and the lane clock budget check, and writes the hand-off views. A stage is skipped when
+runs the whole sign-off at both levels, the lane's beside the top's flow. Beside the
+top's sign-off it runs the scan flush, the reset simulation, flat timing of both levels
+with the hand-off clock table, the measurements and the lane clock budget check, and
+writes the hand-off views. A stage is skipped when
 the content of its inputs has not changed, so a second run resumes where the first one
 stopped. The run goes on after a miss and ends with a summary in
 `build/signoff_summary.txt`.
