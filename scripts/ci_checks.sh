@@ -37,6 +37,9 @@ signoff_run() {
 # reference model
 check model python3 -m model.test_model
 
+# the make signoff driver's summary, on stand-in steps that miss on purpose
+check signoff_summary make signoff-summary-test
+
 # function: lock, design description, benches, mutants and coverage of both levels
 check lane_function signoff_run signoff/meq_lane.toml --only lock,design,bench,mutants,coverage \
   --out build/ci/signoff_lane_function

@@ -69,7 +69,7 @@ figures go here, and they replace every row above that it measures again.
 
 `.ci/run` is the test command of CI. It checks that the tools are installed and calls
 `make ci`, which runs `scripts/ci_checks.sh`. That script runs the reference model's
-self-tests, sign-off's lock, design, bench, mutants and coverage checks at both levels,
+self-tests, the self-test of the `make signoff` driver's summary, sign-off's lock, design, bench, mutants and coverage checks at both levels,
 and the lane through placement with its floorplan check and its early sign-off. It also
 runs the four-state reset simulation of both levels, the scan flush through the placed
 lane's chains, the placed lane's measurements, the placed lane's views, the top's
