@@ -9,8 +9,7 @@
 # every net whose pins changed or moved, routes them again (incremental
 # global route, then detailed route, stopped after ECO_DRT_END_ITERATION
 # iterations if set; ECO_ROUTE = 0 leaves routing and fill to a later
-# session), fills the rows and writes ECO_OUT. With ECO_SKIP_ABOVE = N ps (a
-# checking round) it repairs only if something is short of N ps.
+# session), fills the rows and writes ECO_OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/clock_hold.tcl
 if {[llength $::env(CORNERS)] != 1} {
@@ -87,53 +86,6 @@ set block [ord::get_db_block]
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-proc eco_unrouted_nets {block} {
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  return $unrouted
-}
-
-# A checking round (ECO_SKIP_ABOVE = N ps) repairs only what is short: with
-# hold, and setup where ECO_SETUP is set, at N ps or more, no slew,
-# capacitance or fanout violation where ECO_REPAIR_DESIGN is set, and no
-# edits, the session repairs nothing. With no net left without wires by an
-# earlier session either, it writes the database as it read it.
-set repair 1
-if {[info exists ::env(ECO_SKIP_ABOVE)] && $::env(ECO_SKIP_ABOVE) ne ""} {
-  set short {}
-  if {[sta::worst_slack_cmd min] * 1e12 < $::env(ECO_SKIP_ABOVE)} {
-    lappend short hold
-  }
-  if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) \
-    && [sta::worst_slack_cmd max] * 1e12 < $::env(ECO_SKIP_ABOVE)} {
-    lappend short setup
-  }
-  if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) \
-    && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-      + [sta::max_fanout_violation_count] > 0} {
-    lappend short "slew, capacitance or fanout"
-  }
-  if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-    lappend short edits
-  }
-  if {![llength $short]} {
-    set repair 0
-    utl::info FLW 957 "eco: nothing short of $::env(ECO_SKIP_ABOVE) ps, no repair in this session"
-    if {![eco_unrouted_nets $block]} {
-      write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
-      exit
-    }
-  } else {
-    utl::info FLW 958 "eco: short of $::env(ECO_SKIP_ABOVE) ps: [join $short {, }]"
-  }
-}
-
 # where every cell stands, and its master, before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -145,7 +97,7 @@ global_route -start_incremental
 
 # edits by name, such as a stronger driver, before the repair; the cells they
 # resize or add are legalized and their nets routed again like the repair's
-if {$repair && [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
 
@@ -159,17 +111,15 @@ set design_args [list -slew_margin $::env(SLEW_MARGIN) -verbose]
 if {[info exists ::env(ECO_MAX_WIRE)] && $::env(ECO_MAX_WIRE) > 0} {
   lappend design_args -max_wire_length $::env(ECO_MAX_WIRE)
 }
-if {$repair && (([info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)) \
-  || ([info exists ::env(ECO_MAX_WIRE)] && $::env(ECO_MAX_WIRE) > 0))} {
+if {([info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)) \
+  || ([info exists ::env(ECO_MAX_WIRE)] && $::env(ECO_MAX_WIRE) > 0)} {
   repair_design {*}$design_args
 }
-if {$repair && [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
   repair_timing -setup -setup_margin $setup_margin -max_iterations 300 -verbose
 }
-if {$repair} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set unlocked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -219,7 +169,14 @@ global_route -end_incremental
 # the route stage, so the sessions of one ECO share one: every session but
 # the last sets ECO_ROUTE = 0 and leaves its nets without wires, and the last
 # routes every signal net that has none. A session that finds none skips it.
-set unrouted [eco_unrouted_nets $block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 utl::info FLW 955 "eco: $unrouted signal nets without wires, detailed routing [expr {$route ? ($unrouted ? {runs} : {not needed}) : {left to a later session}}]"
 if {$route && $unrouted} {

@@ -199,20 +199,19 @@ top-final-picture: $(TOP_RESULTS)/6_final.gds
 # extraction read setup 9.9 ps better than sign-off's after the first ECO,
 # runs/signoff_top_4), hold in each, and only the last session routes:
 # detailed routing reroutes the whole top from its guides. The final report
-# extracts the result, and a checking round of the same sessions reads that
-# extraction: a session repairs only if hold, or setup in the slow one, is
-# short of ECO_CHECK_MARGIN ps or an electrical limit is broken (a repair's
-# estimate of its new nets can be off by more than its margin: the first ECO
-# read +15.0 ps of hold at two SRAM pins where sign-off read -3.6 after
-# routing, runs/signoff_top_4). If any session repaired, the report and GDS
-# follow again.
+# extracts the result, and a check of each session's corner and mode
+# (flow/meq_top/eco_check.tcl) reads that extraction: if hold, or setup in the
+# slow one, is short of ECO_CHECK_MARGIN ps or an electrical limit is broken
+# anywhere, a second round of the sessions runs on that extraction, and the
+# report and GDS follow again (a repair's estimate of its new nets can be off
+# by more than its margin: the first ECO read +15.0 ps of hold at two SRAM
+# pins where sign-off read -3.6 after routing, runs/signoff_top_4).
 ECO_SPEF_DIR ?=
 ECO_SESSIONS ?= slow:func fast:func fast:shift
 ECO_REPAIR_DESIGN ?= 1
 ECO_SETUP_MARGIN ?= 15
 ECO_EDITS ?=
 ECO_CHECK_MARGIN ?= 5
-TOP_LOGS = $(TOP_WORK)/logs/asap7/meq_top/base
 ECO_CORNERS = $(sort $(foreach session,$(ECO_SESSIONS),$(firstword $(subst :, ,$(session)))))
 TOP_ECO_SPEF = $(if $(ECO_SPEF_DIR),$(foreach corner,$(ECO_CORNERS),$(ECO_SPEF_DIR)/$(if $(filter fast,$(corner)),FF,SS).spef),$(TOP_RESULTS)/6_final_route.spef)
 TOP_ECO_SPEF_OF_CORNER = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))/$$(echo $$corner | sed "s/fast/FF/; s/slow/SS/").spef,$(abspath $(TOP_RESULTS))/6_final_route.spef)
@@ -222,18 +221,18 @@ $(TOP_RESULTS)/top-eco.stamp: $(TOP_RESULTS)/top-final.stamp FORCE
 	    $(foreach name,$(sort $(filter ECO_%,$(.VARIABLES))),'$(name)=$($(name))') \
 	  --inputs $(TOP_CONFIG) $(addprefix $(TOP_RESULTS)/,6_1_fill_route.odb 6_final.sdc) $(TOP_ECO_SPEF) \
 	    $(TOP_LANE_VIEWS) $(TOP_LANE_GDS) $(TOP_CONSTRAINTS) flow/meq_top/eco.tcl flow/common/clock_hold.tcl \
-	    $(TOP_FINAL_HOOKS) $(ECO_EDITS) constraints/meq_top.shift.sdc \
+	    flow/meq_top/eco_check.tcl $(TOP_FINAL_HOOKS) $(ECO_EDITS) constraints/meq_top.shift.sdc \
 	  --outputs $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds 6_final.v 6_final.spef) \
 	  -- 'round() { \
-	    stem=$$1; skip=$$2; \
+	    stem=$$1; again=$$2; \
 	    for session in $(ECO_SESSIONS); do \
 	      corner=$${session%%:*}; mode=$${session##*:}; \
 	      spef=$(TOP_ECO_SPEF_OF_CORNER); \
 	      edits=$$(test $$session = $(firstword $(ECO_SESSIONS)) && echo "$(ECO_EDITS)"); \
-	      if [ -n "$$skip" ]; then spef=$(abspath $(TOP_RESULTS))/6_final.spef; edits=; fi; \
+	      if [ -n "$$again" ]; then spef=$(abspath $(TOP_RESULTS))/6_final.spef; edits=; fi; \
 	      rm -f $(TOP_RESULTS)/6_1_eco_out.odb; \
 	      $(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/eco.tcl RUN_LOG_NAME_STEM=$${stem}_$${corner}_$$mode CORNERS=$$corner \
-	        ECO_IN=6_1_eco_in.odb ECO_OUT=6_1_eco_out.odb ECO_SPEF=$$spef ECO_SKIP_ABOVE=$$skip \
+	        ECO_IN=6_1_eco_in.odb ECO_OUT=6_1_eco_out.odb ECO_SPEF=$$spef \
 	        ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP=$$(test $$session = slow:func && echo 1 || echo 0) \
 	        ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EDITS=$$edits \
 	        ECO_ROUTE=$$(test $$session = $(lastword $(ECO_SESSIONS)) && echo 1 || echo 0) \
@@ -244,14 +243,22 @@ $(TOP_RESULTS)/top-eco.stamp: $(TOP_RESULTS)/top-final.stamp FORCE
 	    cp $(TOP_RESULTS)/6_1_fill_route.odb $(TOP_RESULTS)/6_1_eco_in.odb && \
 	    round 6_eco "" && \
 	    cp $(TOP_RESULTS)/6_1_eco_in.odb $(TOP_RESULTS)/6_1_fill.odb && \
-	    $(TOP_ROUTE) do-6_report do-gds && \
-	    cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_eco_in.odb && \
-	    round 6_eco_check $(ECO_CHECK_MARGIN) || exit 1; \
-	    repaired=0; \
-	    for log in $(foreach session,$(ECO_SESSIONS),$(TOP_LOGS)/6_eco_check_$(subst :,_,$(session)).log); do \
-	      grep -q FLW-0957 $$log || repaired=1; \
+	    $(TOP_ROUTE) do-6_report do-gds || exit 1; \
+	    short=0; \
+	    for session in $(ECO_SESSIONS); do \
+	      corner=$${session%%:*}; mode=$${session##*:}; \
+	      out=$(abspath $(TOP_RESULTS))/6_eco_check_$${corner}_$$mode.txt; rm -f $$out; \
+	      $(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check_$${corner}_$$mode \
+	        CORNERS=$$corner ECO_IN=6_1_fill.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
+	        ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP=$$(test $$session = slow:func && echo 1 || echo 0) \
+	        ECO_CHECK_MARGIN=$(ECO_CHECK_MARGIN) ECO_CHECK_OUT=$$out \
+	        ECO_SDC=$$(test $$mode = shift && echo constraints/meq_top.shift.sdc || echo constraints/meq_top.flow.sdc) || exit 1; \
+	      echo "top-eco: check $$session: $$(cat $$out)"; \
+	      test "$$(cat $$out)" = none || short=1; \
 	    done; \
-	    if [ $$repaired = 1 ]; then \
+	    if [ $$short = 1 ]; then \
+	      cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_eco_in.odb && \
+	      round 6_eco_again again && \
 	      cp $(TOP_RESULTS)/6_1_eco_in.odb $(TOP_RESULTS)/6_1_fill.odb && \
 	      $(TOP_ROUTE) do-6_report do-gds; \
-	    else echo "top-eco: the checking round repaired nothing"; fi'
+	    else echo "top-eco: nothing short of $(ECO_CHECK_MARGIN) ps after the first round"; fi'
