@@ -60,10 +60,14 @@ passes at both levels.
 
 **To be filled in from the closing run.** No `make signoff` run has finished yet. One
 was started from an empty `build/` of a fresh clone at 01:30 on 2026-12-22 (commit
-`f140f96`, with the top's ECO changes of `0b4105e` and `5b3ad20` pulled in before the
-top's stages ran). Its lane flow passed in 110 minutes, and its top flow was running when
-this README was written. When it has finished, its run folder, its commit and its
-figures go here, and they replace every row above that it measures again.
+`f140f96`, with the top's ECO changes of `0b4105e` pulled in before the top's stages
+ran). Its lane flow passed in 110 minutes, and its top flow passed every stage through
+the final report (routed top before its ECO: setup +10.3 ps at SS on the flow's
+extraction). It was then stopped and started again at commit `33e7f28`, to run the
+current driver and ECO rules; the second start skipped every stage whose stamp matched
+and was in the top's ECO stage, with the lane's sign-off beside it, when this README
+was written. When it has finished, its run folder, its commit and its figures go here,
+and they replace every row above that it measures again.
 
 ## Commands
 
