@@ -58,16 +58,12 @@ passes at both levels.
 
 ### Closing run
 
-**To be filled in from the closing run.** No `make signoff` run has finished yet. One
-was started from an empty `build/` of a fresh clone at 01:30 on 2026-12-22 (commit
-`f140f96`, with the top's ECO changes of `0b4105e` pulled in before the top's stages
-ran). Its lane flow passed in 110 minutes, and its top flow passed every stage through
-the final report (routed top before its ECO: setup +10.3 ps at SS on the flow's
-extraction). It was then stopped and started again at commit `33e7f28`, to run the
-current driver and ECO rules; the second start skipped every stage whose stamp matched
-and was in the top's ECO stage, with the lane's sign-off beside it, when this README
-was written. When it has finished, its run folder, its commit and its figures go here,
-and they replace every row above that it measures again.
+**Not finished.** No `make signoff` run has gone from an empty `build/` to the end.
+The third start (commit `217e6e3`, `runs/make_signoff_1`) built the lane and passed its
+whole sign-off (`SIGNOFF PASS meq_lane`, 28 passed, setup +26.8 ps, hold +10.9 ps), the
+same figures as the make-built lane of the start before it. The top had passed every
+stage through global route and was in detailed route when this README was written.
+The top's ECO stage, its sign-off and the project's checks have not run in it.
 
 ## Commands
 
@@ -132,6 +128,10 @@ own checks do not cover.
   signed-off lane (`runs/lane_eco_1`) and top (`runs/top_eco_2`) were built by the
   flow's commands run by hand in work folders of their own. The run described under
   Closing run takes about 9 to 10 hours and resumes by its stamps after a stop.
+- CI (`.ci/run` with an empty HOME) was last run in full before commit `217e6e3`. Its run at
+  `217e6e3` on 2026-12-22 is void: a first start that was stopped kept running beside
+  the second in the same folder, and the stages' locks failed four checks. It is to be
+  run again.
 - Release 1.0 (`signoff run --release` at both levels) is not made. It waits for the
   closing run, whose figures the release states.
 - The lanes' timing views give each input pin one setup and one hold time, written for
