@@ -128,7 +128,7 @@ own checks do not cover.
   signed-off lane (`runs/lane_eco_1`) and top (`runs/top_eco_2`) were built by the
   flow's commands run by hand in work folders of their own. The run described under
   Closing run takes about 9 to 10 hours and resumes by its stamps after a stop.
-- CI (`.ci/run` with an empty HOME) was last run in full before commit `217e6e3`. Its run at
+- CI (`.ci/run` with an empty HOME) has no clean full run at commit `217e6e3`. Its run at
   `217e6e3` on 2026-12-22 is void: a first start that was stopped kept running beside
   the second in the same folder, and the stages' locks failed four checks. It is to be
   run again.
