@@ -55,7 +55,7 @@ flat_top_6      routed top of top_eco_2: flat timing passes in func and shift at
                 SS and FF, every register measured; clock table met
 make_signoff_1  make signoff from an empty build/ at 217e6e3: lane flow and
                 SIGNOFF PASS meq_lane (setup +26.8, hold +10.9 ps); top through
-                global route; not finished (top in detailed route at 14:20)
+                its final report; not finished (top in its ECO stage at 15:15)
 ==============  ==================================================================
 
 Routed figures use extracted parasitics and propagated clocks; hold is the

@@ -38,3 +38,9 @@ resumes by its stamps with the same command on the same ``build/``; from
 the top's detailed route it needs about 4.5 hours (route about 1 hour, final
 report, ECO stage about 1.5 hours, top sign-off beside the project's checks
 about 1.5 hours).
+
+Later on the same day the top's detailed route stage passed in 77.7 minutes
+and its final report stage in 11.0 minutes; the ECO stage was then running.
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone at ``24d27fe``, beside
+this run) passed: 14 checks passed, 0 failed.

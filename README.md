@@ -62,7 +62,8 @@ passes at both levels.
 The third start (commit `217e6e3`, `runs/make_signoff_1`) built the lane and passed its
 whole sign-off (`SIGNOFF PASS meq_lane`, 28 passed, setup +26.8 ps, hold +10.9 ps), the
 same figures as the make-built lane of the start before it. The top had passed every
-stage through global route and was in detailed route when this README was written.
+stage through its final report (detailed route 77.7 minutes) and was in its ECO stage
+when this README was written.
 The top's ECO stage, its sign-off and the project's checks have not run in it.
 
 ## Commands
@@ -128,10 +129,6 @@ own checks do not cover.
   signed-off lane (`runs/lane_eco_1`) and top (`runs/top_eco_2`) were built by the
   flow's commands run by hand in work folders of their own. The run described under
   Closing run takes about 9 to 10 hours and resumes by its stamps after a stop.
-- CI (`.ci/run` with an empty HOME) has no clean full run at commit `217e6e3`. Its run at
-  `217e6e3` on 2026-12-22 is void: a first start that was stopped kept running beside
-  the second in the same folder, and the stages' locks failed four checks. It is to be
-  run again.
 - Release 1.0 (`signoff run --release` at both levels) is not made. It waits for the
   closing run, whose figures the release states.
 - The lanes' timing views give each input pin one setup and one hold time, written for
