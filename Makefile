@@ -97,7 +97,7 @@ lane-place-picture: lane-place
 
 # Clock tree, global route, detailed route and GDS, each stage from the
 # database of the one before, on ROUTE_CORES threads.
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 14
 LANE_ROUTE = $(LANE) NUM_CORES=$(ROUTE_CORES)
 
 lane-cts: $(LANE_RESULTS)/lane-cts.stamp
@@ -284,7 +284,7 @@ top-clock-budget: $(TOP_FINAL_V)
 # checks and the hand-off views, in the order of scripts/make_signoff.sh. It
 # goes on after a miss and ends with the summary in build/signoff_summary.txt
 # and exit 1 if anything missed. SIGNOFF_CORES is signoff's -j.
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 .PHONY: signoff signoff-summary-test
 signoff:
 	@if [ "$(LANE_WORK)" != build/flow/meq_lane ] || [ "$(TOP_WORK)" != build/flow/meq_top ]; then \

@@ -15,12 +15,12 @@
 # make -n, which prints what each stage would do, and the other steps are only
 # printed; no summary is written.
 #
-# Environment: MAKE (make), SIGNOFF_CORES (signoff's -j, 8).
+# Environment: MAKE (make), SIGNOFF_CORES (signoff's -j, 12).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 make_command=${MAKE:-make}
-cores=${SIGNOFF_CORES:-8}
+cores=${SIGNOFF_CORES:-12}
 logs=build/make_signoff
 summary=build/signoff_summary.txt
 
@@ -163,17 +163,21 @@ signoff_steps() {
   # the top's whole sign-off, whose levels check reads the lane's run, beside
   # the project's own checks
   side signoff-top -- top_signoff
-  side scan-flush-lane scan-flush-top reset-sim flat-lane flat-top lane-measure top-measure \
-    top-clock-budget views -- project_checks
+  side flat-lane flat-top -- flat_checks
+  side scan-flush-lane scan-flush-top reset-sim lane-measure top-measure top-clock-budget views -- project_checks
   joined
+}
+
+# flat timing of both levels (two sta threads), beside the other checks
+flat_checks() {
+  step flat-lane        lane-flow          make "$make_command" --no-print-directory flat-lane
+  step flat-top         lane-flow,top-flow make "$make_command" --no-print-directory flat-top
 }
 
 project_checks() {
   step scan-flush-lane  lane-flow          make "$make_command" --no-print-directory scan-flush-lane
   step scan-flush-top   lane-flow,top-flow make "$make_command" --no-print-directory scan-flush-top
   step reset-sim        -                  make "$make_command" --no-print-directory reset-sim
-  step flat-lane        lane-flow          make "$make_command" --no-print-directory flat-lane
-  step flat-top         lane-flow,top-flow make "$make_command" --no-print-directory flat-top
   step lane-measure     lane-flow          make "$make_command" --no-print-directory lane-measure
   step top-measure      top-flow           make "$make_command" --no-print-directory top-measure
   step top-clock-budget top-flow           make "$make_command" --no-print-directory top-clock-budget
