@@ -280,7 +280,8 @@ top-clock-budget: $(TOP_FINAL_V)
 -include flow/common/views.mk
 
 # Both levels from an empty build/ to sign-off: the stages (skipped where
-# their stamps match), the whole sign-off of each level, the project's own
+# their stamps match), the whole sign-off of each level with the release bars
+# (signoff run --release), the project's own
 # checks and the hand-off views, in the order of scripts/make_signoff.sh. It
 # goes on after a miss and ends with the summary in build/signoff_summary.txt
 # and exit 1 if anything missed. SIGNOFF_CORES is signoff's -j.

@@ -144,12 +144,14 @@ joined() {
   side_names=()
 }
 
+# The sign-off runs apply the release bars (--release): every check, and
+# nothing may stand open on the pending list.
 lane_signoff() {
-  step signoff-lane     lane-flow          verdict signoff run -j "$cores" signoff/meq_lane.toml --out build/signoff/meq_lane
+  step signoff-lane     lane-flow          verdict signoff run --release -j "$cores" signoff/meq_lane.toml --out build/signoff/meq_lane
 }
 
 top_signoff() {
-  step signoff-top      top-flow           verdict signoff run -j "$cores" signoff/meq_top.toml --out build/signoff/meq_top
+  step signoff-top      top-flow           verdict signoff run --release -j "$cores" signoff/meq_top.toml --out build/signoff/meq_top
 }
 
 signoff_steps() {
