@@ -14,10 +14,12 @@
 #      own insertion delay), each column and channel tap of the top's
 #      registers, and the clk_core gate's enable register;
 #   3. each branch gets delay buffers up to a common target, the design
-#      target of 520 ps or the latest branch if that is later: buffers that
+#      target of 520 ps or later if a branch can't reach it: buffers that
 #      all members of a group need go ahead of the group's buffer (the
 #      trunk's root, the spine's root), the rest ahead of the member's own
-#      buffer;
+#      buffer. The lanes' branches aim at the target plus an offset for each
+#      clock, so that the three clocks reach the lanes' pins at the centre of
+#      the lane clock budget (see lane_aims below);
 #   4. the changed nets are routed again, the clock nets ahead of the others
 #      (flow/meq_top/clock_routes.tcl), and the count is corrected three
 #      times from the new arrivals.
@@ -27,6 +29,7 @@
 source flow/common/clock_latency.tcl
 source flow/common/clock_tools.tcl
 source flow/meq_top/clock_routes.tcl
+source constraints/meq_lane.clock_budget.tcl
 
 namespace eval meq_balance {
   variable clocks {clk_core clk_half clk_qtr}
@@ -135,6 +138,49 @@ proc meq_balance::adjust_site {site count} {
   return $made
 }
 
+# Offset (ps, slow) of each clock's lane registers from the common target.
+# The lane clock budget (constraints/meq_lane.clock_budget.tcl) bounds, for
+# clocks A and B, the extra that the top adds at a lane's pins: hold A to B
+# late(B) - early(A) and hold B to A late(A) - early(B). With d the nominal
+# arrival of B less that of A at the pins and s the spread between early and
+# late arrival there, both hold within their budget for
+#   s - hold(B to A) <= d <= hold(A to B) - s,
+# and the setup budgets are the same bounds. The middle of that window,
+#   d = (hold(A to B) - hold(B to A)) / 2,
+# does not depend on s. Each divided clock's pins aim at that offset from
+# clk_core's, and with the lane's own insertion delays (the lane's route
+# report) the register arrivals aim at it plus the difference of insertion.
+# The three aims are then moved together so that their mean is the target.
+# Balanced without them, the three clocks reached the lanes' pins within
+# 8 ps of each other in the lanes' register terms, where the budget wants
+# clk_half 7 to 38 ps before clk_core at SS: 32 of 48 lane clock pairs were
+# over their budget at SS by up to 12.5 ps (closing run make_signoff_2).
+proc meq_balance::lane_aims {} {
+  variable lane_insertion
+  set pin {}
+  foreach clock {clk_core clk_half clk_qtr} {
+    if {$clock eq "clk_core"} {
+      dict set pin $clock 0.0
+      continue
+    }
+    set to_clock [lindex [meq_lane_clock_budget slow clk_core $clock] 1]
+    set to_core [lindex [meq_lane_clock_budget slow $clock clk_core] 1]
+    dict set pin $clock [expr {($to_clock - $to_core) / 2.0}]
+  }
+  set aims {}
+  foreach clock {clk_core clk_half clk_qtr} {
+    dict set aims $clock [expr {[dict get $pin $clock] + [dict get $lane_insertion $clock] \
+      - [dict get $lane_insertion clk_core]}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $aims]] / 3.0}]
+  foreach clock {clk_core clk_half clk_qtr} {
+    dict set aims $clock [expr {[dict get $aims $clock] - $mean}]
+    utl::info FLW 852 [format "clock balance at global route: %s lane pins %+.1f ps from clk_core's, lane registers aim at the target %+.1f ps" \
+      $clock [dict get $pin $clock] [dict get $aims $clock]]
+  }
+  return $aims
+}
+
 # arrival (ps, slow) of every branch: probe pin arrival plus its fixed offset
 proc meq_balance::arrivals {branches} {
   set found {}
@@ -179,7 +225,8 @@ proc meq_balance::pad_to_target {branches arrivals target steps} {
   set need {}
   dict for {label branch} $branches {
     set step [dict get $steps $label]
-    dict set need $label [expr {int(round(($target - [dict get $arrivals $label]) / $step))}]
+    set aim [expr {$target + [dict get $branch aim]}]
+    dict set need $label [expr {int(round(($aim - [dict get $arrivals $label]) / $step))}]
   }
   set groups {}
   dict for {label branch} $branches {
@@ -211,6 +258,7 @@ proc meq_balance::run {} {
   reroute
 
   # branches: label -> {site group probe offset}
+  set aims [lane_aims]
   set source [mean_latency [list [get_full_name [clock_gate_output u_cg_core]]]]
   set branches {}
   foreach clock $clocks {
@@ -238,7 +286,7 @@ proc meq_balance::run {} {
         set site ${clock}_pair_${group}_$pair
         dict set pads $site [dict create buffer $buffer names {}]
         dict set branches "$clock lanes $group.$pair" [dict create site $site group ${clock}_lanes \
-          probe $probe offset $offset]
+          probe $probe offset $offset aim [dict get $aims $clock]]
       }
     }
 
@@ -256,7 +304,7 @@ proc meq_balance::run {} {
       set site ${clock}_column_$column
       dict set pads $site [dict create buffer ${clock}_regs_${column}_buf names {}]
       dict set branches "$clock top $column" [dict create site $site group ${clock}_spine \
-        probe $probe offset $offset]
+        probe $probe offset $offset aim 0.0]
     }
   }
   # the clk_core gate's enable register, on a branch of its own from the root
@@ -266,11 +314,15 @@ proc meq_balance::run {} {
   }
   dict set pads clk_core_enable [dict create buffer clk_core_enable_buf names {}]
   dict set branches "clk_core enable" [dict create site clk_core_enable group "" \
-    probe [lindex $enable_sinks 0] offset 0.0]
+    probe [lindex $enable_sinks 0] offset 0.0 aim 0.0]
 
   set before [arrivals $branches]
   report $branches $before "without delay buffers"
-  set target [expr {max($target_ps, [tcl::mathfunc::max {*}[dict values $before]])}]
+  # the target, later than the design target where a branch without delay
+  # buffers is later than its aim
+  set late [tcl::mathfunc::max {*}[lmap label [dict keys $branches] \
+    {expr {[dict get $before $label] - [dict get $branches $label aim]}}]]
+  set target [expr {max($target_ps, $late)}]
   utl::info FLW 850 [format "clock balance at global route: target %.1f ps at the slow corner" $target]
 
   set steps [dict map {label time} $before {set step_guess}]

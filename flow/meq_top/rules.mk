@@ -139,7 +139,7 @@ $(TOP_RESULTS)/top-grt.stamp: $(TOP_RESULTS)/top-cts.stamp FORCE
 	    $(TOP_LANE_INSERTION) $(TOP_CONSTRAINTS) flow/common/port_buffers.tcl flow/meq_top/global_route.tcl \
 	    flow/meq_top/clock_routes.tcl flow/meq_top/clock_balance_session.tcl flow/meq_top/clock_balance_grt.tcl \
 	    flow/meq_top/hold_repair_grt.tcl flow/common/clock_tools.tcl flow/common/clock_latency.tcl \
-	    flow/common/clock_hold.tcl \
+	    flow/common/clock_hold.tcl constraints/meq_lane.clock_budget.tcl \
 	  --outputs $(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc) \
 	  -- '$(TOP_ROUTE) do-grt && \
 	    cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_stage.odb && \
