@@ -56,6 +56,11 @@ flat_top_6      routed top of top_eco_2: flat timing passes in func and shift at
 make_signoff_1  make signoff from an empty build/ at 217e6e3: lane flow and
                 SIGNOFF PASS meq_lane (setup +26.8, hold +10.9 ps); top through
                 its final report; not finished (top in its ECO stage at 15:15)
+make_signoff_2  make signoff from an empty build/ at eb25ebb, 3 h 34 min:
+                SIGNOFF PASS meq_lane and meq_top with the release bars (top
+                setup +16.1, hold +15.0 ps); flat timing, scan flush, reset
+                simulation, measurements and views pass; lane clock budget
+                missed at SS (32 of 48 pairs, by up to 12.5 ps)
 ==============  ==================================================================
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
