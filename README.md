@@ -17,13 +17,15 @@ The picture shows the routed `meq_top` of `runs/top_eco_2` (after its second ECO
 eight lanes stand in grey along the south edge and the ten SRAMs along the north edge.
 The top's own cells are coloured by unit.
 
-**Status: both levels are signed off; the rebuild by one `make signoff` run and
-release 1.0 are open.** The lane, with the lane clock budget in its constraints, passes
-a whole sign-off run (`SIGNOFF PASS meq_lane`, `runs/signoff_lane_3`). The routed top of
-`runs/top_eco_2` passes a whole sign-off run (`SIGNOFF PASS meq_top`,
-`runs/signoff_top_5`), and flat timing of both levels passes in both modes at SS and FF
-(`runs/flat_top_6`). Both were built by the flow's commands run by hand; see Open
-items. The RTL is frozen at commit `2d52b17`.
+**Status: one `make signoff` run from an empty `build/` (`runs/make_signoff_2`, commit
+`eb25ebb`) passed the whole sign-off of both levels with the release bars
+(`SIGNOFF PASS meq_lane`, `SIGNOFF PASS meq_top`) and every project check but one: the
+top's clock distribution missed the lane clock budget at SS (32 of 48 lane clock pairs,
+by up to 12.5 ps), while flat timing passed every such pair. The clock balance is fixed
+(commit `eec04ad`) and the top is being rebuilt from global route by the same command;
+release 1.0 waits for that run.** The figures in the table below are from earlier runs
+built by hand unless a row names `runs/make_signoff_2`. The RTL is frozen at commit
+`2d52b17`.
 
 ## Targets and results
 
@@ -58,13 +60,14 @@ passes at both levels.
 
 ### Closing run
 
-**Not finished.** No `make signoff` run has gone from an empty `build/` to the end.
-The third start (commit `217e6e3`, `runs/make_signoff_1`) built the lane and passed its
-whole sign-off (`SIGNOFF PASS meq_lane`, 28 passed, setup +26.8 ps, hold +10.9 ps), the
-same figures as the make-built lane of the start before it. The top had passed every
-stage through its final report (detailed route 77.7 minutes) and was in its ECO stage
-when this README was written.
-The top's ECO stage, its sign-off and the project's checks have not run in it.
+`runs/make_signoff_2`: one `make signoff` from an empty `build/` at commit `eb25ebb`
+ran to the end in 3 hours 34 minutes. Lane flow 39.7 minutes, top flow 143.1 minutes,
+`SIGNOFF PASS meq_lane: 28 passed` (setup +26.8 ps, hold +10.9 ps) and
+`SIGNOFF PASS meq_top: 30 passed` (setup +16.1 ps at SS, hold +15.0 ps), both with the
+release bars. Flat timing passes in func and shift at SS and FF at both levels, and the
+clock table meets every limit. The scan flush of both final netlists, the reset
+simulation, the measurements and the views pass. The lane clock budget check missed at
+SS; its cause and fix are in the run's record.
 
 ## Commands
 
@@ -125,10 +128,8 @@ release, and the weaknesses below. `runs/incidents.rst` gives the detail of earl
 items, and `doc/verification.rst` gives the mutants that survive and what the project's
 own checks do not cover.
 
-- No `make signoff` run has rebuilt both levels from an empty `build/` to the end. The
-  signed-off lane (`runs/lane_eco_1`) and top (`runs/top_eco_2`) were built by the
-  flow's commands run by hand in work folders of their own. The run described under
-  Closing run takes about 9 to 10 hours and resumes by its stamps after a stop.
+- The lane clock budget at the lanes' pins, missed at SS in `runs/make_signoff_2`, has
+  a fix in the top's clock balance that no finished run has shown yet.
 - Release 1.0 (`signoff run --release` at both levels) is not made. It waits for the
   closing run, whose figures the release states.
 - The lanes' timing views give each input pin one setup and one hold time, written for
