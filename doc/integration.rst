@@ -9,11 +9,13 @@ M9. The ports, bus protocols and registers are specified in the BROLGA-MEQ
 interface specification, and the function in the BROLGA-MEQ equalizer
 specification.
 
-Every figure below names the run that made it. Figures marked as from the
-latest run are to be replaced by those of the closing run, the ``make
-signoff`` run that rebuilds both levels from an empty build folder. The
-placement figures are read from the final database and DEF of
-``runs/top_route_3`` and from the lane's LEF of ``runs/lane_route_3``.
+Every figure below names the run that made it. The sign-off, timing, clock,
+power and scan figures come from ``runs/make_signoff_2``: one ``make signoff``
+from an empty build folder at commit ``eb25ebb``, whose sign-off runs at both
+levels applied the release bars and passed. The placement figures are read
+from the final database of ``runs/make_signoff_2`` (project measurement) and
+from the lane's LEF, which are the same as those of ``runs/top_route_3`` and
+``runs/lane_route_3``.
 
 Outline and orientation
 =======================
@@ -46,7 +48,7 @@ Instance                         Lower left corner, um   Orientation   Size, um
 
 The channels between lanes are 4.05 um wide, the channels between the SRAMs of
 a pair 10.8 um, and the band between the lanes and the SRAM row 11.988 um
-(``runs/top_route_3``, project measurement).
+(``runs/make_signoff_2``, project measurement).
 
 Pins
 ====
@@ -109,7 +111,7 @@ Lane partition
 --------------
 
 The lane's views are handed off with the block's. The lane is 69.39 x
-138.78 um (``runs/lane_route_3``). Its signal pins are on M5, one
+138.78 um (``runs/make_signoff_2``). Its signal pins are on M5, one
 track wide and 0.192 um long, and its supply pins are 26 M6 straps for each of
 VDD and VSS, 0.288 um wide, every 5.4 um, across x = 1.08 to 68.31 um.
 
@@ -145,24 +147,24 @@ The specification limits the insertion delay at the latest register to
 600 ps for ``clk_core`` and to 710 ps for the divided clocks, and the
 neighbours balance their clocks to the block's insertion delay. Every port
 budget counts from the mean arrival at the registers, so a neighbour balances
-to the mean. The figures below are from the latest run, the flat timing of
-the routed top with the routed lanes in ``runs/flat_top_6``, as its hand-off
-clock table (``doc/clock_table.rst``) gives them.
+to the mean. The figures below are from the flat timing of the routed top
+with the routed lanes in ``runs/make_signoff_2``, as its hand-off clock table
+(``doc/clock_table.rst``) gives them.
 
 ============= ========================= ========================= ===========
 Clock         SS min / mean / max, ps   FF min / mean / max, ps   Limit, ps
 ============= ========================= ========================= ===========
-``clk_core``  496.7 / 512.9 / 533.1     282.8 / 331.6 / 347.3     600
-``clk_half``  486.2 / 501.1 / 563.4     314.1 / 326.1 / 365.2     710
-``clk_qtr``   500.7 / 511.7 / 557.1     315.1 / 324.0 / 356.7     710
-``scan_clk``  497.5 / 522.9 / 574.7     289.6 / 336.0 / 372.0     none
+``clk_core``  478.2 / 510.8 / 528.8     282.6 / 329.5 / 344.7     600
+``clk_half``  508.8 / 520.4 / 565.1     325.0 / 335.2 / 366.4     710
+``clk_qtr``   488.9 / 501.5 / 539.0     314.6 / 324.0 / 342.9     710
+``scan_clk``  489.8 / 520.8 / 576.7     289.5 / 335.5 / 373.4     none
 ============= ========================= ========================= ===========
 
-The skew within a clock is at most 77.2 ps at SS (``clk_half`` and
-``scan_clk``) and 82.4 ps at FF (``scan_clk``) against 100 ps, and crossing
-register pairs are within -21.8 to +38.1 ps at SS and -17.5 to +27.7 ps at
-FF against 60 ps (``runs/flat_top_6``). Sign-off, which times the lanes by
-their timing views, passes its clock checks (``runs/signoff_top_5``).
+The skew within a clock is at most 86.9 ps at SS and 83.8 ps at FF (both
+``scan_clk``) against 100 ps, and crossing register pairs are within -47.6 to
++27.9 ps at SS and -27.0 to +21.4 ps at FF against 60 ps
+(``runs/make_signoff_2``). Sign-off, which times the lanes by their timing
+views, passes its clock checks (``runs/make_signoff_2``).
 
 Phase of the divided clocks and ``div_sync``
 --------------------------------------------
@@ -262,7 +264,7 @@ does not count the clock latency, and they have no hold check. The margins
 that the budgets leave inside the block are derived in the equalizer
 specification (Sizes and margins). Sign-off's sdc and constrained checks pass
 with these budgets, and slack passes at every port in both modes
-(``runs/signoff_top_5``).
+(``runs/make_signoff_2``).
 
 Resets
 ======
@@ -322,7 +324,7 @@ The block has 36 scan chains of SDFH scan flip-flops, 32 in the lanes and
 four in the top's own logic. Every chain stays within one clock tree, so no
 chain has a lockup latch. The SRAMs and the clock generator's enable register
 for the ``clk_core`` gate (``u_clkgen/u_core_en``) are on no chain. The chain
-lengths are those of the routed top of ``runs/top_route_3``, whose scan flush
+lengths are those of the routed top of ``runs/make_signoff_2``, whose scan flush
 shifts every chain (27,077 flip-flops in 1,173 shift cycles of 10 ns) and
 passes.
 
@@ -386,16 +388,15 @@ Each SRAM is counted at 3 mW.
 ============================== ================= =========================
 Figure                         Value             Run
 ============================== ================= =========================
-static IR drop, top, VDD       1.07% (limit 2%)  ``runs/signoff_top_5``
-static IR drop, top, VSS       1.03% (limit 2%)  ``runs/signoff_top_5``
-static IR drop, lane           passes (limit 1%) ``runs/signoff_lane_3``
-power, whole block             136.85 mW         ``runs/signoff_top_5``
-power, one lane                11.24 mW          ``runs/signoff_lane_3``
+static IR drop, top, VDD       1.21% (limit 2%)  ``runs/make_signoff_2``
+static IR drop, top, VSS       0.99% (limit 2%)  ``runs/make_signoff_2``
+static IR drop, lane           passes (limit 1%) ``runs/make_signoff_2``
+power, whole block             136.8 mW          ``runs/make_signoff_2``
+power, one lane                11.22 mW          ``runs/make_signoff_2``
 ============================== ================= =========================
 
 The power comes from the activity of the top testbench's sustained workload
-run at 1.0 GHz, without cell delays, so glitch power is left out. These are
-figures of the latest run.
+run at 1.0 GHz, without cell delays, so glitch power is left out.
 
 Hand-off views
 ==============
@@ -426,7 +427,7 @@ figures rest on that model and are therefore estimates.
   and at FF, in sign-off and in flat timing. The SRAM's delays take a 10%
   derate each way in place of a corner view.
 * The arcs of the block's Liberty views that pass an SRAM.
-* The block's power (136.5 mW) and its static IR drop (1.07% and 1.04%).
+* The block's power (136.8 mW) and its static IR drop (1.21% and 0.99%).
 
 Gate-level simulation uses the project's model of the SRAM, in which a write
 replaces the word (the kit's model ORs it in). LVS takes the SRAMs as black
@@ -435,31 +436,32 @@ boxes by their LEF pins.
 What was run
 ============
 
-The following was run on the routed top of ``runs/top_eco_2`` (the top of
-``runs/top_route_4`` after two ECO rounds) with the routed lane of
-``runs/lane_eco_1``.
+The following was run by ``runs/make_signoff_2``: one ``make signoff`` from
+an empty build folder at commit ``eb25ebb``, which built both levels and ran
+each check below on what it built.
 
-* The whole sign-off of the lane, which passes (``runs/signoff_lane_3``).
-* The whole sign-off of the top, which passes (``runs/signoff_top_5``):
-  setup +10.7 ps at SS, hold +14.8 ps at FF in both modes; DRC on 269 of
-  the die's 1,342 windows, LVS and gate-level simulation pass.
+* The whole sign-off of the lane with the release bars, which passes
+  (``SIGNOFF PASS meq_lane``, 28 checks): setup +26.8 ps at SS, hold
+  +10.9 ps.
+* The whole sign-off of the top with the release bars, which passes
+  (``SIGNOFF PASS meq_top``, 30 checks): setup +16.1 ps at SS, hold +15.0 ps;
+  DRC, LVS, gate-level simulation and the levels check included.
 * Flat timing of both levels in both modes at SS and FF, with every register
-  measured, and the hand-off clock table (``runs/flat_top_6``). It passes:
-  no endpoint fails in any clock pair.
-* The lane clock budget check at SS and FF, which passes at every lane
-  (``runs/top_eco_2``).
-* The scan flush of the top's final netlist (36 chains, ``runs/top_eco_2``),
-  and the scan flush and the measurements of the lane
-  (``runs/signoff_lane_3``).
+  measured, and the hand-off clock table, which meets every limit. No
+  endpoint fails in any clock pair.
+* The scan flush of both final netlists (36 chains and 27,077 flip-flops in
+  the top, 4 chains and 3,041 flip-flops in the lane), the four-state reset
+  simulation of both levels, the measurements, and ``make views``.
+* The lane clock budget check at SS and FF. It passes at FF and misses at SS:
+  32 of 48 lane clock pairs are over their budget by up to 12.5 ps, while
+  flat timing passes every such pair (``runs/make_signoff_2``). The fix in
+  the top's clock balance is described in the equalizer specification
+  (Clock tree, Budget at the lane pins).
 
 The following was not run, or gave no result.
 
-* A reading of the views by a chip-level flow. ``make views`` was run on
-  these databases at commit d5bbb1c and wrote every file of both levels with
-  its manifest; the views were not read back by another tool.
-* The closing ``make signoff`` run, which rebuilds both levels from an empty
-  build folder, has not finished. ``runs/top_eco_2`` and ``runs/lane_eco_1``
-  were built by the same commands run by hand in work folders of their own.
+* A reading of the views by a chip-level flow. The views were written but
+  not read back by another tool.
 * Flat timing at TT, and timing of the SRAMs with corner views, which the kit
   does not provide.
 * A timing check of the capture cycle, and an LVS with devices. The kit has
