@@ -17,9 +17,10 @@
 #      target of 520 ps or later if a branch can't reach it: buffers that
 #      all members of a group need go ahead of the group's buffer (the
 #      trunk's root, the spine's root), the rest ahead of the member's own
-#      buffer. The lanes' branches aim at the target plus an offset for each
-#      clock, so that the three clocks reach the lanes' pins at the centre of
-#      the lane clock budget (see lane_aims below);
+#      buffer. The lanes' divided-clock branches are not brought to the
+#      target: each lane pair's clk_half and clk_qtr buffers are chosen so
+#      that the three clocks reach the pair's pins as near the middle of the
+#      lane clock budget as the delay buffers' steps allow (pick_lane_pads);
 #   4. the changed nets are routed again, the clock nets ahead of the others
 #      (flow/meq_top/clock_routes.tcl), and the count is corrected three
 #      times from the new arrivals.
@@ -40,6 +41,13 @@ namespace eval meq_balance {
   # first guess of one delay buffer's delay at the slow corner; each site's
   # own step is measured after the first round
   variable step_guess 12.0
+  # the delay buffer of the lanes' divided-clock branches: the finest step
+  # at a lane pair's trunk buffer. At SS, ahead of a BUFx12f on the routed
+  # top of make_signoff_2, BUFx4 (LVT) gave 29.1 ps, BUFx2 (SLVT) 21.2,
+  # BUFx4f (SLVT) 17.5 and BUFx6f (SLVT) 16.0, against windows 31 and 36 ps
+  # wide.
+  variable lane_pad_cell BUFx6f_ASAP7_75t_SL
+  variable lane_step_guess 16.0
   # sites: name -> {buffer, pad names}; a site's pads sit ahead of its buffer
   variable pads {}
   variable lane_insertion {}
@@ -102,7 +110,11 @@ proc meq_balance::add_pad {site} {
   # the net takes the name, the cell the name with _buf, since a netlist
   # cannot give a net and an instance one name
   set name ${site}_gr_delay_[llength $names]
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] ${name}_buf]
+  set cell $pad_cell
+  if {[dict exists $pads $site cell]} {
+    set cell [dict get $pads $site cell]
+  }
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buf]
   $pad setLocation {*}[$inst getLocation]
   $pad setPlacementStatus PLACED
   set input [$inst findITerm A]
@@ -138,47 +150,84 @@ proc meq_balance::adjust_site {site count} {
   return $made
 }
 
-# Offset (ps, slow) of each clock's lane registers from the common target.
 # The lane clock budget (constraints/meq_lane.clock_budget.tcl) bounds, for
 # clocks A and B, the extra that the top adds at a lane's pins: hold A to B
 # late(B) - early(A) and hold B to A late(A) - early(B). With d the nominal
 # arrival of B less that of A at the pins and s the spread between early and
 # late arrival there, both hold within their budget for
 #   s - hold(B to A) <= d <= hold(A to B) - s,
-# and the setup budgets are the same bounds. The middle of that window,
-#   d = (hold(A to B) - hold(B to A)) / 2,
-# does not depend on s. Each divided clock's pins aim at that offset from
-# clk_core's, and with the lane's own insertion delays (the lane's route
-# report) the register arrivals aim at it plus the difference of insertion.
-# The three aims are then moved together so that their mean is the target.
-# Balanced without them, the three clocks reached the lanes' pins within
-# 8 ps of each other in the lanes' register terms, where the budget wants
-# clk_half 7 to 38 ps before clk_core at SS: 32 of 48 lane clock pairs were
-# over their budget at SS by up to 12.5 ps (closing run make_signoff_2).
-proc meq_balance::lane_aims {} {
+# and the setup budgets are the same bounds. The window's middle is
+#   c = (hold(A to B) - hold(B to A)) / 2,
+# and its half width (hold(A to B) + hold(B to A)) / 2 - s. Neither the
+# middle nor the ranking of choices by the margin
+#   m = (hold(A to B) + hold(B to A)) / 2 - |d - c|
+# depends on s. Balanced to one register arrival for every branch, the
+# lanes' clk_half pins stood about 7 ps before clk_core's, the edge of the
+# window at SS, and one delay buffer (29 ps) put them 1.3 ps before it: 32 of
+# 48 lane clock pairs were over their budget at SS by up to 12.5 ps (closing
+# run make_signoff_2). Aiming every branch at the middle of the window with
+# that buffer left lanes 4 to 7's clk_qtr branches 24.7 ps past their aim on
+# the global route's estimate (make_signoff_3).
+#
+# {middle halfsum} of the window of clock B's pins less clock A's, slow corner
+proc meq_balance::lane_window {a b} {
+  set a_to_b [lindex [meq_lane_clock_budget slow $a $b] 1]
+  set b_to_a [lindex [meq_lane_clock_budget slow $b $a] 1]
+  return [list [expr {($a_to_b - $b_to_a) / 2.0}] [expr {($a_to_b + $b_to_a) / 2.0}]]
+}
+
+# the smallest margin of the three pairs of a lane pair's clocks, from the
+# register arrivals (ps) of clk_core, clk_half and clk_qtr
+proc meq_balance::lane_margin {core half qtr} {
   variable lane_insertion
-  set pin {}
-  foreach clock {clk_core clk_half clk_qtr} {
-    if {$clock eq "clk_core"} {
-      dict set pin $clock 0.0
-      continue
+  set pin [dict create \
+    clk_core [expr {$core - [dict get $lane_insertion clk_core]}] \
+    clk_half [expr {$half - [dict get $lane_insertion clk_half]}] \
+    clk_qtr [expr {$qtr - [dict get $lane_insertion clk_qtr]}]]
+  set margin 1e9
+  foreach {a b} {clk_core clk_half clk_core clk_qtr clk_half clk_qtr} {
+    lassign [lane_window $a $b] middle halfsum
+    set d [expr {[dict get $pin $b] - [dict get $pin $a]}]
+    set margin [expr {min($margin, $halfsum - abs($d - $middle))}]
+  }
+  return $margin
+}
+
+# For each lane pair, the count of delay buffers at its clk_half and clk_qtr
+# sites (0 to 3 each) with the largest lane_margin, from the present
+# arrivals, the clk_core branch's arrival after its own change (core_change
+# buffers), and each site's step; fewer buffers on a tie.
+proc meq_balance::pick_lane_pads {branches arrivals steps core_change} {
+  variable pads
+  foreach pair {0.0 0.1 1.0 1.1} {
+    set core_label "clk_core lanes $pair"
+    set core [expr {[dict get $arrivals $core_label] + [dict get $core_change $core_label] * [dict get $steps $core_label]}]
+    set now {}
+    foreach clock {clk_half clk_qtr} {
+      set label "$clock lanes $pair"
+      dict set now $clock [llength [dict get $pads [dict get $branches $label site] names]]
     }
-    set to_clock [lindex [meq_lane_clock_budget slow clk_core $clock] 1]
-    set to_core [lindex [meq_lane_clock_budget slow $clock clk_core] 1]
-    dict set pin $clock [expr {($to_clock - $to_core) / 2.0}]
+    set best {}
+    set best_margin -1e9
+    for {set half_count 0} {$half_count <= 3} {incr half_count} {
+      for {set qtr_count 0} {$qtr_count <= 3} {incr qtr_count} {
+        set half [expr {[dict get $arrivals "clk_half lanes $pair"] \
+          + ($half_count - [dict get $now clk_half]) * [dict get $steps "clk_half lanes $pair"]}]
+        set qtr [expr {[dict get $arrivals "clk_qtr lanes $pair"] \
+          + ($qtr_count - [dict get $now clk_qtr]) * [dict get $steps "clk_qtr lanes $pair"]}]
+        set margin [lane_margin $core $half $qtr]
+        if {$margin > $best_margin + 0.5} {
+          set best_margin $margin
+          set best [list $half_count $qtr_count]
+        }
+      }
+    }
+    lassign $best half_count qtr_count
+    adjust_site [dict get $branches "clk_half lanes $pair" site] [expr {$half_count - [dict get $now clk_half]}]
+    adjust_site [dict get $branches "clk_qtr lanes $pair" site] [expr {$qtr_count - [dict get $now clk_qtr]}]
+    utl::info FLW 852 [format "clock balance at global route: lanes %s, %d clk_half and %d clk_qtr delay buffers, predicted margin %.1f ps" \
+      $pair $half_count $qtr_count $best_margin]
   }
-  set aims {}
-  foreach clock {clk_core clk_half clk_qtr} {
-    dict set aims $clock [expr {[dict get $pin $clock] + [dict get $lane_insertion $clock] \
-      - [dict get $lane_insertion clk_core]}]
-  }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $aims]] / 3.0}]
-  foreach clock {clk_core clk_half clk_qtr} {
-    dict set aims $clock [expr {[dict get $aims $clock] - $mean}]
-    utl::info FLW 852 [format "clock balance at global route: %s lane pins %+.1f ps from clk_core's, lane registers aim at the target %+.1f ps" \
-      $clock [dict get $pin $clock] [dict get $aims $clock]]
-  }
-  return $aims
 }
 
 # arrival (ps, slow) of every branch: probe pin arrival plus its fixed offset
@@ -224,12 +273,13 @@ proc meq_balance::reroute {} {
 proc meq_balance::pad_to_target {branches arrivals target steps} {
   set need {}
   dict for {label branch} $branches {
+    if {[dict get $branch pick]} continue
     set step [dict get $steps $label]
-    set aim [expr {$target + [dict get $branch aim]}]
-    dict set need $label [expr {int(round(($aim - [dict get $arrivals $label]) / $step))}]
+    dict set need $label [expr {int(round(($target - [dict get $arrivals $label]) / $step))}]
   }
   set groups {}
   dict for {label branch} $branches {
+    if {[dict get $branch pick]} continue
     dict lappend groups [dict get $branch group] $label
   }
   dict for {group labels} $groups {
@@ -241,6 +291,7 @@ proc meq_balance::pad_to_target {branches arrivals target steps} {
       adjust_site [dict get $branches $label site] [expr {[dict get $need $label] - $common}]
     }
   }
+  pick_lane_pads $branches $arrivals $steps $need
 }
 
 proc meq_balance::run {} {
@@ -258,7 +309,8 @@ proc meq_balance::run {} {
   reroute
 
   # branches: label -> {site group probe offset}
-  set aims [lane_aims]
+  variable lane_pad_cell
+  variable lane_step_guess
   set source [mean_latency [list [get_full_name [clock_gate_output u_cg_core]]]]
   set branches {}
   foreach clock $clocks {
@@ -284,9 +336,16 @@ proc meq_balance::run {} {
         set offset [expr {[mean_latency $lane_pins] - [mean_latency [list $probe]] \
           + [dict get $meq_balance::lane_insertion $clock] + $shift}]
         set site ${clock}_pair_${group}_$pair
-        dict set pads $site [dict create buffer $buffer names {}]
-        dict set branches "$clock lanes $group.$pair" [dict create site $site group ${clock}_lanes \
-          probe $probe offset $offset aim [dict get $aims $clock]]
+        if {$clock eq "clk_core"} {
+          dict set pads $site [dict create buffer $buffer names {}]
+          dict set branches "$clock lanes $group.$pair" [dict create site $site group ${clock}_lanes \
+            probe $probe offset $offset pick 0]
+        } else {
+          # the divided clocks' lane branches: buffers chosen by pick_lane_pads
+          dict set pads $site [dict create buffer $buffer names {} cell $lane_pad_cell]
+          dict set branches "$clock lanes $group.$pair" [dict create site $site group "" \
+            probe $probe offset $offset pick 1]
+        }
       }
     }
 
@@ -304,7 +363,7 @@ proc meq_balance::run {} {
       set site ${clock}_column_$column
       dict set pads $site [dict create buffer ${clock}_regs_${column}_buf names {}]
       dict set branches "$clock top $column" [dict create site $site group ${clock}_spine \
-        probe $probe offset $offset aim 0.0]
+        probe $probe offset $offset pick 0]
     }
   }
   # the clk_core gate's enable register, on a branch of its own from the root
@@ -314,18 +373,20 @@ proc meq_balance::run {} {
   }
   dict set pads clk_core_enable [dict create buffer clk_core_enable_buf names {}]
   dict set branches "clk_core enable" [dict create site clk_core_enable group "" \
-    probe [lindex $enable_sinks 0] offset 0.0 aim 0.0]
+    probe [lindex $enable_sinks 0] offset 0.0 pick 0]
 
   set before [arrivals $branches]
   report $branches $before "without delay buffers"
   # the target, later than the design target where a branch without delay
-  # buffers is later than its aim
+  # buffers is later; the lanes' divided-clock branches follow clk_core's
   set late [tcl::mathfunc::max {*}[lmap label [dict keys $branches] \
-    {expr {[dict get $before $label] - [dict get $branches $label aim]}}]]
+    {expr {[dict get $branches $label pick] ? 0.0 : [dict get $before $label]}}]]
   set target [expr {max($target_ps, $late)}]
   utl::info FLW 850 [format "clock balance at global route: target %.1f ps at the slow corner" $target]
 
-  set steps [dict map {label time} $before {set step_guess}]
+  set steps [dict map {label time} $before {
+    expr {[dict get $branches $label pick] ? $lane_step_guess : $step_guess}
+  }]
   global_route -start_incremental
   pad_to_target $branches $before $target $steps
   reroute
