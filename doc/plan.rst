@@ -1003,18 +1003,21 @@ The top keeps its side by where its clock balance puts the three clocks at
 the lanes' pins. For clocks A and B, with d the nominal arrival of B less
 that of A at the pins and s the spread between early and late arrival there,
 both checks of the pair hold within budget for
-``s - hold(B to A) <= d <= hold(A to B) - s``. The middle of that window,
-``(hold(A to B) - hold(B to A)) / 2``, does not depend on s: at SS it puts
+``s - hold(B to A) <= d <= hold(A to B) - s``. The middle of that window is
+``(hold(A to B) - hold(B to A)) / 2`` and its half width
+``(hold(A to B) + hold(B to A)) / 2 - s``; at SS the middle puts
 ``clk_half``'s pins 22.5 ps and ``clk_qtr``'s 10 ps before ``clk_core``'s,
-and the window is 31 ps wide for ``clk_half`` and 36 ps for ``clk_qtr`` with
-s at 42 ps. The balance at global route (``flow/meq_top/clock_balance_grt.tcl``)
-aims the lanes' branches at that middle, with the lane's own insertion
-delays added, and moves the three aims together so that they average to the
-common target. Balanced to one register arrival for every branch instead,
-the lanes' ``clk_half`` pins stood about 7 ps before ``clk_core``'s, the edge
-of the window, and one delay buffer put them 1.3 ps before it: 32 of 48 lane
-clock pairs were over budget at SS by up to 12.5 ps, while flat timing passed
-every such pair (``runs/make_signoff_2``).
+and with s at 42 ps the window is 31 ps wide for ``clk_half`` and 36 ps for
+``clk_qtr``. The balance at global route (``flow/meq_top/clock_balance_grt.tcl``)
+brings the lanes' ``clk_core`` branches to the common target with the top's
+registers, and chooses for each lane pair the delay buffers of its
+``clk_half`` and ``clk_qtr`` branches for the largest smallest margin to the
+three windows, with BUFx6f in SLVT (16 ps at SS) as the step. Balanced to
+one register arrival for every branch instead, the lanes' ``clk_half`` pins
+stood about 7 ps before ``clk_core``'s, the edge of the window, and one
+delay buffer of 29 ps put them 1.3 ps before it: 32 of 48 lane clock pairs
+were over budget at SS by up to 12.5 ps, while flat timing passed every such
+pair (``runs/make_signoff_2``).
 
 The lane's own checks between its clocks had, before the budget, at least
 16.5 ps of hold slack at FF (``clk_qtr`` to ``clk_core``) and at least 98 ps

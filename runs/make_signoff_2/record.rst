@@ -86,13 +86,25 @@ every pair that missed its budget: at SS ``clk_half`` to ``clk_core`` setup
 ``clk_half`` hold +60.4 ps, ``clk_half`` to ``clk_qtr`` setup +338.0 ps.
 The miss is of the contract between the levels, not of a timed path.
 
-Fix: the balance now aims the lanes' branches at the middle of each pair's
-window, ``(hold(A to B) - hold(B to A)) / 2`` from the budget file, which
-does not depend on s: ``clk_half``'s pins 22.5 ps and ``clk_qtr``'s 10 ps
-before ``clk_core``'s at SS, moved together so that the three aims average
-to the target (``flow/meq_top/clock_balance_grt.tcl``, commit ``eec04ad``).
-The same ``make signoff`` then resumed from the top's global-route stage;
-its result is in ``runs/make_signoff_3``.
+Fix, first try (commit ``eec04ad``): the balance aimed the lanes' branches
+at the middle of each pair's window, ``(hold(A to B) - hold(B to A)) / 2``
+from the budget file, which does not depend on s: ``clk_half``'s pins 22.5 ps
+and ``clk_qtr``'s 10 ps before ``clk_core``'s at SS. The same ``make
+signoff`` resumed from the top's global-route stage. On the global route's
+estimate its balance left lanes 4 to 7's ``clk_qtr`` branches 24.7 ps past
+their aim, since one delay buffer (BUFx4 in LVT) gives 29.1 ps at SS there
+(measured with OpenSTA on this run's routed top, by swapping the buffer's
+cell: BUFx2 SLVT 21.2 ps, BUFx4f SLVT 17.5 ps, BUFx6f SLVT 16.0 ps). By the
+window arithmetic above that pattern misses the ``clk_half`` to ``clk_qtr``
+budget by about 15 ps, so the run was stopped during detailed route.
+
+Fix, second try (commit ``7edad1b``): the lanes' ``clk_half`` and ``clk_qtr``
+branches no longer go to the common target. For each lane pair the balance
+chooses their delay buffer counts (0 to 3) for the largest smallest margin
+to the three windows, from the present arrivals, the ``clk_core`` branch's
+arrival and each site's measured step, with BUFx6f in SLVT (16 ps) as their
+delay buffer. ``make signoff`` resumed again from the top's global-route
+stage; the result is in ``runs/make_signoff_3``.
 
 Not kept: the step logs and databases of this run stay in its build folder,
 outside the repository.
