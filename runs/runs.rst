@@ -61,6 +61,11 @@ make_signoff_2  make signoff from an empty build/ at eb25ebb, 3 h 34 min:
                 setup +16.1, hold +15.0 ps); flat timing, scan flush, reset
                 simulation, measurements and views pass; lane clock budget
                 missed at SS (32 of 48 pairs, by up to 12.5 ps)
+make_signoff_3  make signoff resumed at 7edad1b from the top's global route
+                (new clock balance): SIGNOFF PASS at both levels with the release
+                bars (top setup +13.6, hold +10.8 ps); lane clock budget kept
+                before the ECO stage and missed after it (4 pairs at SS by 0.2 ps,
+                12 at FF by 4.8 ps); clock table missed (crossing skew -61.8 ps)
 ==============  ==================================================================
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
