@@ -17,16 +17,19 @@ The picture shows the routed `meq_top` of `runs/make_signoff_2`. The eight lanes
 grey along the south edge and the ten SRAMs along the north edge. The top's own cells
 are coloured by unit.
 
-**Status: signed off at both levels; one project check open.** One `make signoff` run
-from an empty `build/` (`runs/make_signoff_2`, commit `eb25ebb`) built both levels and
-passed the whole sign-off of each with the release bars (`SIGNOFF PASS meq_lane`,
+**Status: signed off at both levels; the lane clock budget is open.** One `make signoff`
+run from an empty `build/` (`runs/make_signoff_2`, commit `eb25ebb`) built both levels
+and passed the whole sign-off of each with the release bars (`SIGNOFF PASS meq_lane`,
 `SIGNOFF PASS meq_top`), flat timing of both levels in both modes at SS and FF, the
-clock table, the scan flush, the reset simulation, the measurements and the views. The
-lane clock budget check missed at SS: the top's clock distribution put the lanes'
-`clk_half` pins up to 12.5 ps outside the budget that the lane's constraints assume,
-while flat timing passed every such pair. The top's clock balance now aims at the
-middle of the budget (commit `eec04ad`); the run that shows it is under Closing run.
-The RTL is frozen at commit `2d52b17`.
+clock table, the scan flush, the reset simulation, the measurements and the views. It
+missed one project check: the top's clock distribution put the lanes' `clk_half` pins
+up to 12.5 ps outside the lane clock budget at SS, while flat timing passed every such
+pair. With the top's clock balance chosen pair by pair for that budget (commit
+`7edad1b`, `runs/make_signoff_3`), the routed top kept the budget until its ECO stage,
+which moved the lanes' clock arrivals by up to 15 ps: the budget then missed by up to
+0.2 ps at SS and 4.8 ps at FF, and one crossing skew read -61.8 ps against 60 ps. The
+figures below are those of `runs/make_signoff_2`, the best routed top. The RTL is frozen
+at commit `2d52b17`.
 
 ## Targets and results
 
@@ -64,7 +67,10 @@ planned size of 54,000 synthesized cells for the lane and 30,000 for the top.
 `runs/make_signoff_2`: `make signoff` from an empty `build/` at commit `eb25ebb`, 3 hours
 34 minutes on 15 cores (lane flow 39.7 minutes, top flow 143.1 minutes, the top's
 sign-off 23.6 minutes beside the project's checks). 13 of its 14 steps passed; the
-lane clock budget check missed at SS. The record gives the cause and the fix.
+lane clock budget check missed at SS. `runs/make_signoff_3` resumed it at `7edad1b`
+from the top's global route (1 hour 45 minutes): sign-off passed at both levels with
+the release bars, and the lane clock budget and the clock table missed after the ECO
+stage. The records give the causes.
 
 ## Commands
 
@@ -127,12 +133,15 @@ with numpy, and the installed `signoff` command, which is the sign-off. Only
 `doc/verification.rst` the mutants that survive and what the project's own checks do
 not cover.
 
-- The lane clock budget at SS (`runs/make_signoff_2`): `make signoff` fails on it
-  until a run of the top with the new clock balance keeps it. The balance steps by one
-  delay buffer at a lane branch, which moved a branch by 26 to 43 ps on the global
-  route's estimate, against a budget window 31 ps wide for `clk_half` and 36 ps for
-  `clk_qtr`.
-- Release 1.0 is not declared. The sign-off runs of `runs/make_signoff_2` applied the
+- The lane clock budget: `make signoff` fails on it. At `eb25ebb` the top's balance
+  missed it at SS by up to 12.5 ps (`runs/make_signoff_2`). At `7edad1b` the routed top
+  keeps it before the ECO stage, and the ECO's detailed route of the whole top moves the
+  lanes' clock arrivals by up to 15 ps, so that it misses by up to 0.2 ps at SS and
+  4.8 ps at FF (`runs/make_signoff_3`). Routing only the nets that the ECO touches, and
+  checking the budget in the ECO's checking round, have not been tried.
+- The clock table at `7edad1b`: `clk_qtr` to `clk_core` crossing skew -61.8 ps at SS
+  against 60 ps after the ECO stage (`runs/make_signoff_3`); it is met at `eb25ebb`.
+- Release 1.0 is not declared. The sign-off runs of both closing runs applied the
   release bars and passed at both levels; the release waits for a `make signoff` run
   that passes every step.
 - The lanes' timing views give each input pin one setup and one hold time, written for
