@@ -1017,7 +1017,11 @@ one register arrival for every branch instead, the lanes' ``clk_half`` pins
 stood about 7 ps before ``clk_core``'s, the edge of the window, and one
 delay buffer of 29 ps put them 1.3 ps before it: 32 of 48 lane clock pairs
 were over budget at SS by up to 12.5 ps, while flat timing passed every such
-pair (``runs/make_signoff_2``).
+pair (``runs/make_signoff_2``). With the choice pair by pair, the routed top
+kept the budget at SS and FF before its ECO stage, with at least 10.5 ps to
+spare at SS, and lost it in the ECO stage, whose detailed route moved the
+lanes' clock arrivals by up to 15 ps (``runs/make_signoff_3``). Keeping the
+clock nets' routes through the ECO is open.
 
 The lane's own checks between its clocks had, before the budget, at least
 16.5 ps of hold slack at FF (``clk_qtr`` to ``clk_core``) and at least 98 ps
