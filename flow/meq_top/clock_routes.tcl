@@ -28,6 +28,24 @@
 # corner; on M5 to M7, at 603.1 ps (scratch runs as above).
 set_routing_layers -clock M5-M7
 
+# The upper clock nets are routed at twice the minimum spacing, at the
+# minimum width (non-default rule meq_clock_space). At minimum spacing the
+# detailed router put signal wires beside the trunks: in runs/make_signoff_3,
+# 60 to 78% of the trunks' extracted capacitance was coupling, and a second
+# detailed route of the same guides (the ECO stage's) took 26 fF of signal
+# neighbours off clk_half_trunk (bcast_tap_wdata_41_p1 alone 12.9 fF), with
+# the trunk's resistance unchanged to the ohm, so clk_half reached every
+# lane 15 to 17 ps earlier and the lanes' clock budget was lost.
+proc ::meq_clock_space_rule {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule meq_clock_space]
+  if {$rule eq "NULL"} {
+    create_ndr -name meq_clock_space -spacing *2 -width *1
+    set rule [$block findNonDefaultRule meq_clock_space]
+  }
+  return $rule
+}
+
 # a clock net that drives only buffers, inverters, clock gates and lane
 # clock pins: the trunks, spines and the upper levels of the register trees
 proc ::meq_upper_clock_net {net} {
@@ -56,6 +74,11 @@ proc ::meq_clock_routes_first {} {
     } else {
       lappend others $net
     }
+  }
+  # the upper clock nets keep their spacing rule through every later route
+  set rule [meq_clock_space_rule]
+  foreach net $upper {
+    $net setNonDefaultRule $rule
   }
   # every net off its load pins
   global_route -start_incremental
@@ -94,5 +117,5 @@ proc ::meq_clock_routes_first {} {
     }
   }
   utl::info FLW 860 "clock routes first: [llength $upper] clock nets above the leaves routed ahead of\
-    [llength $others] other nets; $locked of their cells locked"
+    [llength $others] other nets, at the spacing of rule [$rule getName]; $locked of their cells locked"
 }
