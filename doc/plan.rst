@@ -897,7 +897,13 @@ The clock nets above the leaves are routed ahead of every other net, on M5 to
 M7, so that the trunks keep their straight paths along the band: routed
 together with the rest, the global router took the trunks' east halves round
 the crowded east end of the band, and the lanes behind them got their clock
-over 100 ps late. Once the global routes stand, the balance is made again on
+over 100 ps late. These nets are routed at twice the minimum spacing (a
+non-default rule), so that no signal wire runs at minimum spacing beside a
+trunk: at minimum spacing 53 to 78% of a trunk's extracted capacitance was
+coupling to its neighbours, and a second detailed route of the same guides
+took ``clk_half_trunk`` from 72.0 to 55.7 fF with its resistance unchanged,
+and ``clk_half`` at the lanes' pins 15 to 17 ps earlier
+(``runs/make_signoff_3/trunk_coupling.txt``). Once the global routes stand, the balance is made again on
 their parasitics, with delay buffers ahead of each pair of lanes and each
 column and channel tap, and hold is repaired on them before detailed routing.
 

@@ -76,3 +76,31 @@ in the ECO stage's own checking round. Neither was tried in this session.
 The best routed top remains that of ``runs/make_signoff_2``: it passes the
 whole sign-off at both levels with the release bars, flat timing and the
 clock table, and misses only the lane clock budget at SS (by up to 12.5 ps).
+
+The cause, traced after the run
+-------------------------------
+
+``trunk_coupling.txt`` compares the run's two extractions of the top, before
+and after the ECO stage (``scripts/net_coupling.py`` on the SPEF files and
+``scripts/clock_path.tcl`` on the netlists with them, at SS). The clock cells
+on the path to ``u_lane0/clk_half`` are the same, and each cell's delay moved
+by at most 2.7 ps. The change is in one net: from the output of
+``clk_half_trunk_buf`` to the input of ``clk_half_trunk_0_buf`` the wire delay
+fell from 54.9 to 38.3 ps. ``clk_half_trunk`` kept its resistance to the ohm
+(3,735.5 ohm, the same route), and its capacitance fell from 72.0 to 55.7 fF:
+78% of it was coupling before the ECO stage and 54% after. Before the ECO
+stage signal wires ran beside the trunk at minimum spacing
+(``bcast_tap_wdata_41_p1`` 12.9 fF, ``u_tapmgr/net10908`` 8.7 fF,
+``bcast_err_data_45_p1`` 6.3 fF), and the ECO stage's detailed route of the
+whole top put other wires there. The three trunks' coupling share was 67 to
+78% before the ECO stage. ``clk_core_trunk`` moved the same way, by less
+(70.9 to 66.9 fF).
+
+So the lanes' clock arrivals depend on which signal wires the detailed router
+puts beside the trunks, and any detailed route of the top can move them by
+this much. Keeping the clock nets' wires through the ECO would not have
+changed that, since the neighbours moved. Commit ``d2aad71`` routes the upper
+clock nets (trunks, spines, lane pair branches and the upper levels of the
+register trees) with a non-default rule of twice the minimum spacing, from
+the global-route stage on, so that no signal wire runs beside them at
+minimum spacing.
