@@ -84,7 +84,7 @@ The cause, traced after the run
 and after the ECO stage (``scripts/net_coupling.py`` on the SPEF files and
 ``scripts/clock_path.tcl`` on the netlists with them, at SS). The clock cells
 on the path to ``u_lane0/clk_half`` are the same, and each cell's delay moved
-by at most 2.7 ps. The change is in one net: from the output of
+by at most 2.2 ps. The change is in one net: from the output of
 ``clk_half_trunk_buf`` to the input of ``clk_half_trunk_0_buf`` the wire delay
 fell from 54.9 to 38.3 ps. ``clk_half_trunk`` kept its resistance to the ohm
 (3,735.5 ohm, the same route), and its capacitance fell from 72.0 to 55.7 fF:
