@@ -179,7 +179,9 @@ top-final-picture: $(TOP_RESULTS)/6_final.gds
 	  PICTURE_ODB=6_final.odb PICTURE_CSV=$(abspath $(TOP_REPORTS))/picture_final.csv
 	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_REPORTS)/picture_final.csv $(TOP_REPORTS)/top_final.png 1400
 
-# Timing ECO on the routed top (flow/meq_top/eco.tcl), one corner and one
+# Timing ECO on the routed top (flow/meq_top/eco.tcl by way of
+# flow/meq_top/eco_top.tcl, which destroys every signal wire ahead of the
+# detailed route), one corner and one
 # mode a session, in the order of ECO_SESSIONS (corner:mode), each from the
 # database of the one before. It starts from the routed database
 # (6_1_fill_route.odb), writes 6_1_fill.odb, and the final report and GDS
@@ -220,7 +222,8 @@ $(TOP_RESULTS)/top-eco.stamp: $(TOP_RESULTS)/top-final.stamp FORCE
 	+$(STAGE) $@ --vars $(STAGE_TOOLS) NUM_CORES=$(ROUTE_CORES) \
 	    $(foreach name,$(sort $(filter ECO_%,$(.VARIABLES))),'$(name)=$($(name))') \
 	  --inputs $(TOP_CONFIG) $(addprefix $(TOP_RESULTS)/,6_1_fill_route.odb 6_final.sdc) $(TOP_ECO_SPEF) \
-	    $(TOP_LANE_VIEWS) $(TOP_LANE_GDS) $(TOP_CONSTRAINTS) flow/meq_top/eco.tcl flow/common/clock_hold.tcl \
+	    $(TOP_LANE_VIEWS) $(TOP_LANE_GDS) $(TOP_CONSTRAINTS) flow/meq_top/eco_top.tcl flow/meq_top/eco.tcl \
+	    flow/common/clock_hold.tcl \
 	    flow/meq_top/eco_check.tcl $(TOP_FINAL_HOOKS) $(ECO_EDITS) constraints/meq_top.shift.sdc \
 	  --outputs $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds 6_final.v 6_final.spef) \
 	  -- 'round() { \
@@ -231,7 +234,7 @@ $(TOP_RESULTS)/top-eco.stamp: $(TOP_RESULTS)/top-final.stamp FORCE
 	      edits=$$(test $$session = $(firstword $(ECO_SESSIONS)) && echo "$(ECO_EDITS)"); \
 	      if [ -n "$$again" ]; then spef=$(abspath $(TOP_RESULTS))/6_final.spef; edits=; fi; \
 	      rm -f $(TOP_RESULTS)/6_1_eco_out.odb; \
-	      $(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/eco.tcl RUN_LOG_NAME_STEM=$${stem}_$${corner}_$$mode CORNERS=$$corner \
+	      $(TOP_ROUTE) run RUN_SCRIPT=flow/meq_top/eco_top.tcl RUN_LOG_NAME_STEM=$${stem}_$${corner}_$$mode CORNERS=$$corner \
 	        ECO_IN=6_1_eco_in.odb ECO_OUT=6_1_eco_out.odb ECO_SPEF=$$spef \
 	        ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP=$$(test $$session = slow:func && echo 1 || echo 0) \
 	        ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EDITS=$$edits \
