@@ -17,19 +17,20 @@ The picture shows the routed `meq_top` of `runs/make_signoff_2`. The eight lanes
 grey along the south edge and the ten SRAMs along the north edge. The top's own cells
 are coloured by unit.
 
-**Status: signed off at both levels; the lane clock budget is open.** One `make signoff`
+**Status: signed off at both levels by `runs/make_signoff_2`; the lane clock budget is
+closed on the routed top but not yet by a whole `make signoff` run.** One `make signoff`
 run from an empty `build/` (`runs/make_signoff_2`, commit `eb25ebb`) built both levels
 and passed the whole sign-off of each with the release bars (`SIGNOFF PASS meq_lane`,
 `SIGNOFF PASS meq_top`), flat timing of both levels in both modes at SS and FF, the
 clock table, the scan flush, the reset simulation, the measurements and the views. It
-missed one project check: the top's clock distribution put the lanes' `clk_half` pins
-up to 12.5 ps outside the lane clock budget at SS, while flat timing passed every such
-pair. With the top's clock balance chosen pair by pair for that budget (commit
-`7edad1b`, `runs/make_signoff_3`), the routed top kept the budget until its ECO stage,
-which moved the lanes' clock arrivals by up to 15 ps: the budget then missed by up to
-0.2 ps at SS and 4.8 ps at FF, and one crossing skew read -61.8 ps against 60 ps. The
-figures below are those of `runs/make_signoff_2`, the best routed top. The RTL is frozen
-at commit `2d52b17`.
+missed one project check, the lane clock budget at SS (by up to 12.5 ps). The top's
+clock trunks were routed at minimum spacing, and the signal wires that the detailed
+router put beside them moved the lanes' clock arrivals by up to 17 ps from one route to
+the next (`runs/make_signoff_3`). With the trunks at twice the minimum spacing (commit
+`d2aad71`), the routed top keeps the budget at SS and FF, before its ECO stage and after
+the ECO's first round (`runs/make_signoff_4`, from an empty `build/`); that run's second
+ECO round and the top's sign-off had not finished when this was written. The figures
+below are those of `runs/make_signoff_2`. The RTL is frozen at commit `2d52b17`.
 
 ## Targets and results
 
@@ -133,14 +134,15 @@ with numpy, and the installed `signoff` command, which is the sign-off. Only
 `doc/verification.rst` the mutants that survive and what the project's own checks do
 not cover.
 
-- The lane clock budget: `make signoff` fails on it. At `eb25ebb` the top's balance
-  missed it at SS by up to 12.5 ps (`runs/make_signoff_2`). At `7edad1b` the routed top
-  keeps it before the ECO stage, and the ECO's detailed route of the whole top moves the
-  lanes' clock arrivals by up to 15 ps, so that it misses by up to 0.2 ps at SS and
-  4.8 ps at FF (`runs/make_signoff_3`). Routing only the nets that the ECO touches, and
-  checking the budget in the ECO's checking round, have not been tried.
-- The clock table at `7edad1b`: `clk_qtr` to `clk_core` crossing skew -61.8 ps at SS
-  against 60 ps after the ECO stage (`runs/make_signoff_3`); it is met at `eb25ebb`.
+- The lane clock budget: missed by `runs/make_signoff_2` at SS and by
+  `runs/make_signoff_3` after the ECO stage. `runs/make_signoff_4` keeps it before the
+  ECO stage and after the ECO's first round; a whole `make signoff` run that passes it
+  is still to be recorded. The clock table's `clk_qtr` to `clk_core` crossing skew
+  (-61.8 ps against 60 ps in `runs/make_signoff_3`) comes from the same lane clock
+  arrivals.
+- The top's detailed route took 64 minutes with the clock nets' spacing rule (19
+  before) and the ECO stage's about 45, so `make signoff` from empty takes about 4.5 to
+  5 hours (estimated from the stages of `runs/make_signoff_4`).
 - Release 1.0 is not declared. The sign-off runs of both closing runs applied the
   release bars and passed at both levels; the release waits for a `make signoff` run
   that passes every step.
