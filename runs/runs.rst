@@ -67,11 +67,11 @@ make_signoff_3  make signoff resumed at 7edad1b from the top's global route
                 before the ECO stage and missed after it (4 pairs at SS by 0.2 ps,
                 12 at FF by 4.8 ps); clock table missed (crossing skew -61.8 ps)
 make_signoff_4  make signoff from an empty build/ at d2aad71 (upper clock nets at
-                twice the minimum spacing), resumed at 1c52d27: lane SIGNOFF
-                PASS; the routed top keeps the lane clock budget before the ECO
-                stage and after its first round (lane pin arrivals moved by at
-                most 1.7 ps); second ECO round and the top's sign-off not
-                finished when recorded
+                twice the minimum spacing), stopped in the top's ECO stage
+                (DRT-1231), resumed at 1c52d27 from that stage: all 14 steps
+                pass; SIGNOFF PASS meq_lane and meq_top with the release bars
+                (top setup +11.8, hold +14.3 ps); lane clock budget and clock
+                table met; lane pin arrivals moved by at most 1.7 ps in the ECO
 ==============  ==================================================================
 
 Routed figures use extracted parasitics and propagated clocks; hold is the

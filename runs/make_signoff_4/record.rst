@@ -66,6 +66,45 @@ func and shift, short of its 5 ps margin, and started a second round.
 Result
 ------
 
-The second round of the ECO stage, the top's sign-off and the project's
-checks on the top were still running when this record was written (04:25 on
-2026-12-23); their result is not part of this record.
+``summary.txt`` is the driver's summary of the resumed run: **all 14 steps
+passed** (started 03:00:31, ended 05:40:33 on 2026-12-23). ``stages.txt``
+lists the stages of both invocations.
+
+================== ==================================================================
+Step               Result
+================== ==================================================================
+lane flow          39.2 min in the first run (``stages.txt``); up to date when resumed
+top flow           first run: synthesis to the final stage 136.1 min, detailed route
+                   64.8; resumed: ECO stage 134.7 min in two rounds (the first
+                   round's check read 3.8 ps of hold at FF, short of its 5 ps margin)
+lane sign-off      ``SIGNOFF PASS meq_lane: 28 passed``, release bars
+                   (``signoff_lane.txt``): setup +26.8 ps, hold +10.9 ps
+top sign-off       ``SIGNOFF PASS meq_top: 30 passed``, release bars, record check 20
+                   of 20, DRC in 1,321 s (``signoff_top.txt``): setup +11.8 ps at SS,
+                   hold +14.3 ps, 4,252.1 um2 of the top's own cells, 136.65 mW,
+                   static IR drop VDD 1.22%, VSS 1.02% (limit 2%)
+flat timing        passes in func and shift at SS and FF at both levels, every
+                   register measured (``flat_slack.txt``): top func setup +11.8 ps
+                   at SS, hold +10.9 ps at FF; shift hold +7.7 ps at FF
+clock table        every limit met (``clock_table.rst``): latest register at SS
+                   507.6 ps (``clk_core``), 516.0 (``clk_half``), 513.1
+                   (``clk_qtr``); skew within a clock at most 63.0 ps (SS) and
+                   44.3 ps (FF); crossing pairs -48.3 to +37.0 ps (SS), -29.0 to
+                   +28.4 ps (FF)
+lane clock budget  passes at SS and FF on the final database (``lane_budget.slow.rpt``,
+                   ``lane_budget.fast.rpt``)
+scan flush, reset simulation, measurements, views
+                   pass; the top has 32,775 routed standard cells of its own, SLVT
+                   21.35% (``measure_top.txt``), widest channel 11.988 um
+================== ==================================================================
+
+This is not one uninterrupted ``make signoff`` from an empty ``build/`` at one
+commit: the run from empty at ``d2aad71`` stopped in the top's ECO stage, and
+the second invocation at ``1c52d27`` ran that stage and everything after it
+again, as the driver's stamps decide. Between the two commits only the top's
+ECO stage changed (``flow/meq_top/eco_top.tcl`` and its rule), and that stage
+ran in full. A run from an empty ``build/`` at ``1c52d27`` without a stop was
+not made; from the stage times above it would take about 5 hours.
+
+The picture ``top_final.png`` was made afterwards from the final database of
+this run by ``make top-final-picture``.
