@@ -10,12 +10,13 @@ interface specification, and the function in the BROLGA-MEQ equalizer
 specification.
 
 Every figure below names the run that made it. The sign-off, timing, clock,
-power and scan figures come from ``runs/make_signoff_2``: one ``make signoff``
-from an empty build folder at commit ``eb25ebb``, whose sign-off runs at both
-levels applied the release bars and passed. The placement figures are read
-from the final database of ``runs/make_signoff_2`` (project measurement) and
-from the lane's LEF, which are the same as those of ``runs/top_route_3`` and
-``runs/lane_route_3``.
+power and scan figures come from ``runs/make_signoff_4``: ``make signoff``
+from an empty build folder at commit ``d2aad71``, resumed at commit
+``1c52d27`` from the top's ECO stage, which passed all its steps, its
+sign-off runs at both levels with the release bars. The placement figures are
+read from the final database of ``runs/make_signoff_4`` (project
+measurement) and from the lane's LEF, which are the same as those of
+``runs/top_route_3`` and ``runs/lane_route_3``.
 
 Outline and orientation
 =======================
@@ -48,7 +49,7 @@ Instance                         Lower left corner, um   Orientation   Size, um
 
 The channels between lanes are 4.05 um wide, the channels between the SRAMs of
 a pair 10.8 um, and the band between the lanes and the SRAM row 11.988 um
-(``runs/make_signoff_2``, project measurement).
+(``runs/make_signoff_4``, project measurement).
 
 Pins
 ====
@@ -111,7 +112,7 @@ Lane partition
 --------------
 
 The lane's views are handed off with the block's. The lane is 69.39 x
-138.78 um (``runs/make_signoff_2``). Its signal pins are on M5, one
+138.78 um (``runs/make_signoff_4``). Its signal pins are on M5, one
 track wide and 0.192 um long, and its supply pins are 26 M6 straps for each of
 VDD and VSS, 0.288 um wide, every 5.4 um, across x = 1.08 to 68.31 um.
 
@@ -148,23 +149,23 @@ The specification limits the insertion delay at the latest register to
 neighbours balance their clocks to the block's insertion delay. Every port
 budget counts from the mean arrival at the registers, so a neighbour balances
 to the mean. The figures below are from the flat timing of the routed top
-with the routed lanes in ``runs/make_signoff_2``, as its hand-off clock table
+with the routed lanes in ``runs/make_signoff_4``, as its hand-off clock table
 (``doc/clock_table.rst``) gives them.
 
 ============= ========================= ========================= ===========
 Clock         SS min / mean / max, ps   FF min / mean / max, ps   Limit, ps
 ============= ========================= ========================= ===========
-``clk_core``  478.2 / 510.8 / 528.8     282.6 / 329.5 / 344.7     600
-``clk_half``  508.8 / 520.4 / 565.1     325.0 / 335.2 / 366.4     710
-``clk_qtr``   488.9 / 501.5 / 539.0     314.6 / 324.0 / 342.9     710
-``scan_clk``  489.8 / 520.8 / 576.7     289.5 / 335.5 / 373.4     none
+``clk_core``  459.2 / 479.0 / 507.6     281.5 / 303.8 / 317.2     600
+``clk_half``  453.0 / 463.7 / 516.0     286.2 / 295.0 / 325.9     710
+``clk_qtr``   460.1 / 472.4 / 513.1     285.9 / 295.9 / 323.3     710
+``scan_clk``  464.7 / 487.7 / 527.7     288.5 / 308.1 / 332.9     none
 ============= ========================= ========================= ===========
 
-The skew within a clock is at most 86.9 ps at SS and 83.8 ps at FF (both
-``scan_clk``) against 100 ps, and crossing register pairs are within -47.6 to
-+27.9 ps at SS and -27.0 to +21.4 ps at FF against 60 ps
-(``runs/make_signoff_2``). Sign-off, which times the lanes by their timing
-views, passes its clock checks (``runs/make_signoff_2``).
+The skew within a clock is at most 63.0 ps at SS (``clk_half`` and
+``scan_clk``) and 44.3 ps at FF (``scan_clk``) against 100 ps, and crossing
+register pairs are within -48.3 to +37.0 ps at SS and -29.0 to +28.4 ps at FF
+against 60 ps (``runs/make_signoff_4``). Sign-off, which times the lanes by
+their timing views, passes its clock checks (``runs/make_signoff_4``).
 
 Phase of the divided clocks and ``div_sync``
 --------------------------------------------
@@ -264,7 +265,7 @@ does not count the clock latency, and they have no hold check. The margins
 that the budgets leave inside the block are derived in the equalizer
 specification (Sizes and margins). Sign-off's sdc and constrained checks pass
 with these budgets, and slack passes at every port in both modes
-(``runs/make_signoff_2``).
+(``runs/make_signoff_4``).
 
 Resets
 ======
@@ -324,7 +325,7 @@ The block has 36 scan chains of SDFH scan flip-flops, 32 in the lanes and
 four in the top's own logic. Every chain stays within one clock tree, so no
 chain has a lockup latch. The SRAMs and the clock generator's enable register
 for the ``clk_core`` gate (``u_clkgen/u_core_en``) are on no chain. The chain
-lengths are those of the routed top of ``runs/make_signoff_2``, whose scan flush
+lengths are those of the routed top of ``runs/make_signoff_4``, whose scan flush
 shifts every chain (27,077 flip-flops in 1,173 shift cycles of 10 ns) and
 passes.
 
@@ -388,11 +389,11 @@ Each SRAM is counted at 3 mW.
 ============================== ================= =========================
 Figure                         Value             Run
 ============================== ================= =========================
-static IR drop, top, VDD       1.21% (limit 2%)  ``runs/make_signoff_2``
-static IR drop, top, VSS       0.99% (limit 2%)  ``runs/make_signoff_2``
-static IR drop, lane           passes (limit 1%) ``runs/make_signoff_2``
-power, whole block             136.8 mW          ``runs/make_signoff_2``
-power, one lane                11.22 mW          ``runs/make_signoff_2``
+static IR drop, top, VDD       1.22% (limit 2%)  ``runs/make_signoff_4``
+static IR drop, top, VSS       1.02% (limit 2%)  ``runs/make_signoff_4``
+static IR drop, lane           passes (limit 1%) ``runs/make_signoff_4``
+power, whole block             136.7 mW          ``runs/make_signoff_4``
+power, one lane                11.22 mW          ``runs/make_signoff_4``
 ============================== ================= =========================
 
 The power comes from the activity of the top testbench's sustained workload
@@ -427,7 +428,7 @@ figures rest on that model and are therefore estimates.
   and at FF, in sign-off and in flat timing. The SRAM's delays take a 10%
   derate each way in place of a corner view.
 * The arcs of the block's Liberty views that pass an SRAM.
-* The block's power (136.8 mW) and its static IR drop (1.21% and 0.99%).
+* The block's power (136.7 mW) and its static IR drop (1.22% and 1.02%).
 
 Gate-level simulation uses the project's model of the SRAM, in which a write
 replaces the word (the kit's model ORs it in). LVS takes the SRAMs as black
@@ -436,15 +437,17 @@ boxes by their LEF pins.
 What was run
 ============
 
-The following was run by ``runs/make_signoff_2``: one ``make signoff`` from
-an empty build folder at commit ``eb25ebb``, which built both levels and ran
-each check below on what it built.
+The following was run by ``runs/make_signoff_4``: ``make signoff`` from an
+empty build folder at commit ``d2aad71``, which built the lane and the top
+through its final stage and stopped in the top's ECO stage, and again at
+commit ``1c52d27``, which ran the ECO stage and each check below on what was
+built.
 
 * The whole sign-off of the lane with the release bars, which passes
   (``SIGNOFF PASS meq_lane``, 28 checks): setup +26.8 ps at SS, hold
   +10.9 ps.
 * The whole sign-off of the top with the release bars, which passes
-  (``SIGNOFF PASS meq_top``, 30 checks): setup +16.1 ps at SS, hold +15.0 ps;
+  (``SIGNOFF PASS meq_top``, 30 checks): setup +11.8 ps at SS, hold +14.3 ps;
   DRC, LVS, gate-level simulation and the levels check included.
 * Flat timing of both levels in both modes at SS and FF, with every register
   measured, and the hand-off clock table, which meets every limit. No
@@ -452,11 +455,7 @@ each check below on what it built.
 * The scan flush of both final netlists (36 chains and 27,077 flip-flops in
   the top, 4 chains and 3,041 flip-flops in the lane), the four-state reset
   simulation of both levels, the measurements, and ``make views``.
-* The lane clock budget check at SS and FF. It passes at FF and misses at SS:
-  32 of 48 lane clock pairs are over their budget by up to 12.5 ps, while
-  flat timing passes every such pair (``runs/make_signoff_2``). The fix in
-  the top's clock balance is described in the equalizer specification
-  (Clock tree, Budget at the lane pins).
+* The lane clock budget check at SS and FF, which passes at every lane.
 
 The following was not run, or gave no result.
 

@@ -1029,9 +1029,9 @@ spare at SS, and lost it in the ECO stage, whose detailed route moved the
 lanes' clock arrivals by up to 17 ps (``runs/make_signoff_3``): the trunks'
 routes stayed as they were, and the signal wires beside them at minimum
 spacing changed. With the upper clock nets at twice the minimum spacing, the
-routed top keeps the budget before the ECO stage and after its first round,
-whose detailed route moved no lane pin's arrival by more than 1.7 ps
-(``runs/make_signoff_4``).
+routed top keeps the budget at SS and FF before the ECO stage and on the
+final database; the ECO's first detailed route of the whole top moved no lane
+pin's arrival by more than 1.7 ps (``runs/make_signoff_4``).
 
 The lane's own checks between its clocks had, before the budget, at least
 16.5 ps of hold slack at FF (``clk_qtr`` to ``clk_core``) and at least 98 ps

@@ -11,51 +11,46 @@ the tap presets, the tap snapshots and the AXI4-Lite register file. The design i
 implemented in ASAP7 at 1.0 GHz, with eight copies of the hardened lane `meq_lane` in a
 row in the top `meq_top`.
 
-<img src="runs/make_signoff_2/top_final.png" alt="The routed top, cells coloured by unit" width="560">
+<img src="runs/make_signoff_4/top_final.png" alt="The routed top, cells coloured by unit" width="560">
 
-The picture shows the routed `meq_top` of `runs/make_signoff_2`. The eight lanes stand in
+The picture shows the routed `meq_top` of `runs/make_signoff_4`. The eight lanes stand in
 grey along the south edge and the ten SRAMs along the north edge. The top's own cells
 are coloured by unit.
 
-**Status: signed off at both levels by `runs/make_signoff_2`; the lane clock budget is
-closed on the routed top but not yet by a whole `make signoff` run.** One `make signoff`
-run from an empty `build/` (`runs/make_signoff_2`, commit `eb25ebb`) built both levels
-and passed the whole sign-off of each with the release bars (`SIGNOFF PASS meq_lane`,
-`SIGNOFF PASS meq_top`), flat timing of both levels in both modes at SS and FF, the
-clock table, the scan flush, the reset simulation, the measurements and the views. It
-missed one project check, the lane clock budget at SS (by up to 12.5 ps). The top's
-clock trunks were routed at minimum spacing, and the signal wires that the detailed
-router put beside them moved the lanes' clock arrivals by up to 17 ps from one route to
-the next (`runs/make_signoff_3`). With the trunks at twice the minimum spacing (commit
-`d2aad71`), the routed top keeps the budget at SS and FF, before its ECO stage and after
-the ECO's first round (`runs/make_signoff_4`, from an empty `build/`); that run's second
-ECO round and the top's sign-off had not finished when this was written. The figures
-below are those of `runs/make_signoff_2`. The RTL is frozen at commit `2d52b17`.
+**Status: release 1.0, signed off at both levels.** `make signoff` (`runs/make_signoff_4`)
+built both levels from an empty `build/` at commit `d2aad71`, stopped in the top's ECO
+stage, and was resumed at commit `1c52d27`, which changed only that stage; the resumed
+run passed all 14 steps: `SIGNOFF PASS meq_lane` and `SIGNOFF PASS meq_top` with the
+release bars (`signoff run --release`), flat timing of both levels in both modes at SS
+and FF, the hand-off clock table, the lane clock budget, the scan flush, the reset
+simulation, the measurements and the views. Release 1.0 is the commit tagged `v1.0`;
+its design and flow files are those of `1c52d27`, and its figures come from
+`runs/make_signoff_4`. The RTL is frozen at commit `2d52b17`.
 
 ## Targets and results
 
-All figures are from `runs/make_signoff_2` (commit `eb25ebb`), unless the row says
-otherwise. Figures of the flow's own timing are not sign-off figures.
+All figures are from `runs/make_signoff_4` (design files of commit `1c52d27`), unless
+the row says otherwise. Figures of the flow's own timing are not sign-off figures.
 
 | Target | Specification | Result |
 |---|---|---|
 | Lane sign-off | `SIGNOFF PASS` | PASS with the release bars, 28 checks |
 | Top sign-off | `SIGNOFF PASS` | PASS with the release bars, 30 checks, DRC, LVS, gate-level simulation and the levels check included |
 | Lane timing | 1.0 GHz, setup at SS (0.63 V, 100 C), hold at SS and FF | setup +26.8 ps, hold +10.9 ps, with the lane clock budget as inter-clock uncertainty |
-| Top timing | as the lane | setup +16.1 ps at SS, hold +15.0 ps |
-| Flat timing, both levels | as the lane, every register measured in both modes | passes in func and shift at SS and FF: top setup +16.1 ps at SS, hold +10.5 ps at FF in func and +9.3 ps in shift |
-| Lane clock budget | the top keeps the budget of the lane's constraints at every lane's pins | **missed at SS**: 32 of 48 pairs over by up to 12.5 ps; passes at FF |
+| Top timing | as the lane | setup +11.8 ps at SS, hold +14.3 ps |
+| Flat timing, both levels | as the lane, every register measured in both modes | passes in func and shift at SS and FF: top setup +11.8 ps at SS, hold +10.9 ps at FF in func and +7.7 ps in shift |
+| Lane clock budget | the top keeps the budget of the lane's constraints at every lane's pins | met at SS and FF |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out |
 | Adaptation loop | at most 40 `clk_core` cycles (10 `clk_qtr`) | 30 measured at the ports (29 by design) |
 | Lane size | plan 42,724 synthesized cells (first estimate 27,000 placed) | 42,724 synthesized, 42,613 routed standard cells, size check passes |
-| Top size | plan 26,210 synthesized cells (first estimate 15,000 placed) | 26,210 synthesized, 32,776 routed standard cells of its own, size check passes |
+| Top size | plan 26,210 synthesized cells (first estimate 15,000 placed) | 26,210 synthesized, 32,775 routed standard cells of its own, size check passes |
 | Lane floorplan | 58% utilization, twice as tall as wide, M1 to M6; die 9,440 to 9,820 um2 | 69.39 x 138.78 um (9,629.9 um2), 5,408.9 um2 of cells in a 9,185 um2 core, 59.37% with taps, sign-off's routing check passes |
 | Top channels | at most 12 um, signals on M1 to M7, power on M8 and M9 | widest channel 11.988 um, die 605.232 x 210.060 um, sign-off's routing check passes |
-| SLVT share | at most 35% of cells | lane 28.02% (11,940 of 42,613), top 21.51% (7,050 of 32,776) |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 528.8 ps (`clk_core`), 565.1 ps (`clk_half`), 539.0 ps (`clk_qtr`) |
-| Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 86.9 ps (SS) and 83.8 ps (FF), both `scan_clk`; crossing pairs -47.6 to +27.9 ps (SS), -27.0 to +21.4 ps (FF) |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.21%, VSS 0.99% (estimate: SRAM power as stated) |
-| Power | reported | 136.8 mW for the block, 11.22 mW for one lane (estimate: SRAM power as stated) |
+| SLVT share | at most 35% of cells | lane 28.02% (11,940 of 42,613), top 21.35% (6,996 of 32,775) |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 507.6 ps (`clk_core`), 516.0 ps (`clk_half`), 513.1 ps (`clk_qtr`) |
+| Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 63.0 ps (SS) and 44.3 ps (FF); crossing pairs -48.3 to +37.0 ps (SS), -29.0 to +28.4 ps (FF) |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.22%, VSS 1.02% (estimate: SRAM power as stated) |
+| Power | reported | 136.7 mW for the block, 11.22 mW for one lane (estimate: SRAM power as stated) |
 | Scan | four chains a lane, four in the top, flushed | all 36 chains (27,077 flip-flops) flush on the routed top, the lane's 4 chains (3,041) on the routed lane |
 | Verification | 90% lines and branches, mutants 26 of 30 and 14 of 20 | lane 98.5% lines, 97.9% branches, mutants 28 of 30 and 19 of 20; top 99.6% lines, 99.7% branches, mutants 26 of 30 and 18 of 20 |
 
@@ -65,13 +60,14 @@ planned size of 54,000 synthesized cells for the lane and 30,000 for the top.
 
 ### Closing run
 
-`runs/make_signoff_2`: `make signoff` from an empty `build/` at commit `eb25ebb`, 3 hours
-34 minutes on 15 cores (lane flow 39.7 minutes, top flow 143.1 minutes, the top's
-sign-off 23.6 minutes beside the project's checks). 13 of its 14 steps passed; the
-lane clock budget check missed at SS. `runs/make_signoff_3` resumed it at `7edad1b`
-from the top's global route (1 hour 45 minutes): sign-off passed at both levels with
-the release bars, and the lane clock budget and the clock table missed after the ECO
-stage. The records give the causes.
+`runs/make_signoff_4`: `make signoff` from an empty `build/` at commit `d2aad71` ran the
+lane (39.2 minutes) and the top through its final stage (136.1 minutes, 64.8 of them in
+detailed routing) and stopped in the top's ECO stage with DRT-1231. Resumed at
+`1c52d27`, which destroys every signal wire ahead of the ECO's detailed route, it ran
+the ECO stage (134.7 minutes, two rounds) and the sign-off and checks, and passed all
+14 steps. The record gives the figures of each step, and
+`runs/make_signoff_3/record.rst` the cause that `d2aad71` fixes: the clock trunks'
+coupling to signal wires at minimum spacing.
 
 ## Commands
 
@@ -134,18 +130,11 @@ with numpy, and the installed `signoff` command, which is the sign-off. Only
 `doc/verification.rst` the mutants that survive and what the project's own checks do
 not cover.
 
-- The lane clock budget: missed by `runs/make_signoff_2` at SS and by
-  `runs/make_signoff_3` after the ECO stage. `runs/make_signoff_4` keeps it before the
-  ECO stage and after the ECO's first round; a whole `make signoff` run that passes it
-  is still to be recorded. The clock table's `clk_qtr` to `clk_core` crossing skew
-  (-61.8 ps against 60 ps in `runs/make_signoff_3`) comes from the same lane clock
-  arrivals.
-- The top's detailed route took 64 minutes with the clock nets' spacing rule (19
-  before) and the ECO stage's about 45, so `make signoff` from empty takes about 4.5 to
-  5 hours (estimated from the stages of `runs/make_signoff_4`).
-- Release 1.0 is not declared. The sign-off runs of both closing runs applied the
-  release bars and passed at both levels; the release waits for a `make signoff` run
-  that passes every step.
+- `runs/make_signoff_4` is a run from empty that was stopped and resumed at a later
+  commit; a run from an empty `build/` at `1c52d27` without a stop has not been made.
+  It would take about 5 hours (estimated from that run's stage times): the top's
+  detailed route takes 64 minutes with the clock nets' spacing rule (19 before), and
+  its ECO stage about an hour a round.
 - The lanes' timing views give each input pin one setup and one hold time, written for
   one input slew, so the top's sign-off does not see the slew at a lane pin. Flat
   timing does, and passes.
