@@ -72,6 +72,10 @@ make_signoff_4  make signoff from an empty build/ at d2aad71 (upper clock nets a
                 pass; SIGNOFF PASS meq_lane and meq_top with the release bars
                 (top setup +11.8, hold +14.3 ps); lane clock budget and clock
                 table met; lane pin arrivals moved by at most 1.7 ps in the ECO
+make_signoff_5  make signoff from an empty build/ at add632a on a slower machine,
+                not finished (about 10 hours needed): the lane passes sign-off
+                with the figures of make_signoff_4; the top was in detailed
+                route (19 violations after 7 passes) when the machine went back
 ==============  ==================================================================
 
 Routed figures use extracted parasitics and propagated clocks; hold is the

@@ -23,7 +23,7 @@ stage, and was resumed at commit `1c52d27`, which changed only that stage; the r
 run passed all 14 steps: `SIGNOFF PASS meq_lane` and `SIGNOFF PASS meq_top` with the
 release bars (`signoff run --release`), flat timing of both levels in both modes at SS
 and FF, the hand-off clock table, the lane clock budget, the scan flush, the reset
-simulation, the measurements and the views. Release 1.0 is the commit tagged `v1.0`;
+simulation, the measurements and the views. Release 1.0 is commit `add632a`, tagged `v1.0`;
 its design and flow files are those of `1c52d27`, and its figures come from
 `runs/make_signoff_4`. The RTL is frozen at commit `2d52b17`.
 
@@ -131,13 +131,18 @@ with numpy, and the installed `signoff` command, which is the sign-off. Only
 not cover.
 
 - `runs/make_signoff_4` is a run from empty that was stopped and resumed at a later
-  commit; a run from an empty `build/` at `1c52d27` without a stop has not been made.
-  It would take about 5 hours (estimated from that run's stage times): the top's
-  detailed route takes 64 minutes with the clock nets' spacing rule (19 before), and
-  its ECO stage about an hour a round.
+  commit; a run from an empty `build/` without a stop has not been made. The try at
+  `add632a` (`runs/make_signoff_5`) ran on a machine 1.2 to 2.8 times slower a stage
+  and would have needed about 10 hours; it passed the lane's sign-off with the same
+  figures as `runs/make_signoff_4` and was in the top's detailed route when the
+  machine was given back.
+  The top's detailed route (65 minutes with the clock nets' spacing rule, over two
+  hours on the slower machine) and its ECO stage (two rounds, each a full detailed
+  route) take most of the time.
 - The lanes' timing views give each input pin one setup and one hold time, written for
-  one input slew, so the top's sign-off does not see the slew at a lane pin. Flat
-  timing does, and passes.
+  one input slew (scalar constraints, as OpenSTA's `write_timing_model` writes them;
+  read in `meq_lane_fast.lib` of `runs/make_signoff_5`), so the top's sign-off does
+  not see the slew at a lane pin. Flat timing does, and passes.
 - In shift mode the ECO's hold session read -1.6 ps at FF on the AXI inputs where
   sign-off read -7.5 ps on the same database and parasitics (`runs/top_eco_2`). The
   cause of the 6 ps difference was not found; the ECO stage's 15 ps margin and its
