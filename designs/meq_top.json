@@ -80,7 +80,9 @@
       "+test=mismatch",
       "+test=cfg_live",
       "+test=phase",
-      "+test=scan"
+      "+test=scan",
+      "+test=auto_snap_stop",
+      "+test=rst_qtr_queue"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,6 +29,12 @@ module meq_bridge (
   logic                        ack_q;
   logic [31:0]                 rdata_q;
   logic [9:0]                  rsel_q;
+  logic                        write_q;
+  logic [7:0]                  addr_q;
+  logic                        upper_q;
+  logic [31:0]                 wdata_q;
+  logic [3:0]                  wstrb_q;
+  logic                        write_back;
   logic [31:0]                 half_word;
   logic [31:0]                 merged;
 
@@ -64,23 +70,29 @@ module meq_bridge (
     end
   end
 
-  // The addressed window's word arrives on the read chain along the SRAM row.
-  // The chain's select is held from the start edge, so that the chain is
-  // timed from a clk_qtr register and not from the request address.
+  // The access is held from the start edge. The request lines may already
+  // carry the next access at the write-back edge, once a quarter reset has
+  // ended this one. The held select also times the read chain along the SRAM
+  // row from a clk_qtr register rather than from the request address.
   always_ff @(posedge clk) begin
     if (start) begin
       rsel_q <= select;
+      write_q <= write;
+      addr_q <= addr;
+      upper_q <= upper;
+      wdata_q <= wdata;
+      wstrb_q <= wstrb;
     end
   end
 
   assign host_rsel = rsel_q;
 
   // the strobed bytes merged into the addressed half
-  assign half_word = upper ? sram_word[63:32] : sram_word[31:0];
+  assign half_word = upper_q ? sram_word[63:32] : sram_word[31:0];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      merged[8*b +: 8] = wstrb[b] ? wdata[8*b +: 8] : half_word[8*b +: 8];
+      merged[8*b +: 8] = wstrb_q[b] ? wdata_q[8*b +: 8] : half_word[8*b +: 8];
     end
   end
 
@@ -90,17 +102,21 @@ module meq_bridge (
     end
   end
 
+  // A quarter reset that begins between the read and the write-back ends the
+  // access with SLVERR, so the write-back is dropped while the reset is active.
+  assign write_back = active_q & write_q & rst_n;
+
   // Each select is formed from its own SRAM's flags, so that the pending flag,
   // which arrives late from clk_core, passes three gates to the SRAM's enable.
   always_comb begin
     for (int k = 0; k < 10; k++) begin
-      host_ce[k] = select[k] & ((ready & open_now[k]) | (active_q & write));
+      host_ce[k] = (select[k] & ready & open_now[k]) | (rsel_q[k] & write_back);
     end
   end
 
   assign host_we = active_q;
-  assign host_addr = addr;
-  assign host_wdata = upper ? {merged, sram_word[31:0]} : {sram_word[63:32], merged};
+  assign host_addr = active_q ? addr_q : addr;
+  assign host_wdata = upper_q ? {merged, sram_word[31:0]} : {sram_word[63:32], merged};
   assign ack = ack_q;
   assign rdata = rdata_q;
 

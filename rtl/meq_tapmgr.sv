@@ -72,6 +72,7 @@ module meq_tapmgr #(
   logic                        tap_snap_q;
   logic                        load_event_q;
   logic                        snap_event_q;
+  logic                        auto_last;
   logic                        auto_count_en;
   logic                        auto_trigger;
   logic [15:0]                 auto_count_q;
@@ -245,7 +246,10 @@ module meq_tapmgr #(
   end
 
   // automatic snapshots into slots 0 to 11, one per interval of broadcasts
-  assign auto_count_en = err_valid & (interval != 16'd0) & (32'(auto_slot_q) != SNAP_SLOTS);
+  // Counting stops at the edge at which slot 11 starts, not one edge later,
+  // because a request made at that edge would start a thirteenth snapshot.
+  assign auto_last = (32'(auto_slot_q) == SNAP_SLOTS) | (auto_start & (32'(auto_slot_q) == SNAP_SLOTS - 1));
+  assign auto_count_en = err_valid & (interval != 16'd0) & ~auto_last;
   assign auto_trigger = auto_count_en & (auto_count_q == interval - 16'd1);
 
   always_ff @(posedge clk) begin
