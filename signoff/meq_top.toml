@@ -97,6 +97,6 @@ reason = "each domain's reset pin is asserted asynchronously and released throug
 # own sign-off lists them as constant outputs), so its view gives them no arc
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.cfg_rdata"]
+from = ["u_lane*.cfg_rdata[26]", "u_lane*.cfg_rdata[27]", "u_lane*.cfg_rdata[28]", "u_lane*.cfg_rdata[29]", "u_lane*.cfg_rdata[30]", "u_lane*.cfg_rdata[31]"]
 to = ["u_axil.axi_rdata"]
 reason = "bits 26 to 31 of every lane's cfg_rdata are tied to 0: no lane configuration register is wider than 26 bits"
