@@ -312,7 +312,8 @@ For a write whose last handshake is at ``clk_half`` edge ``H0``, the top's
 configuration bus carries a broadcast write to register 63 from ``H0+1``, so
 every lane's NCO accumulator is cleared at the first ``clk_core`` edge after
 ``H0+3``. The mismatch flag and the packing group counter are cleared at the
-``clk_core`` edge that coincides with ``H0+2``. A mismatch detected at that
+``clk_core`` edge that coincides with ``H0+2``. A sample that enters the
+combiner at that edge is still dropped. A mismatch detected at that
 edge sets the flag again, and the sample on ``eq_data`` in the cycle before
 that edge is not recorded.
 
@@ -420,6 +421,9 @@ count  15:0 RO     0     valid error broadcasts since the quarter reset,
                          saturating at 0xFFFF
 ====== ==== ====== ===== ==========================================================
 
+A broadcast is counted at the ``clk_qtr`` edge at which the broadcast
+register loads it.
+
 Modes 2 and 3 use a second count of valid broadcasts, which is held at 0
 while ``ERR_CTRL.adapt_en`` is 0 and during a quarter reset, and saturates at
 0xFFFF. A broadcast uses CMA while that count is below ``ERR_SWITCH`` and LMS
@@ -504,7 +508,8 @@ slot   19:16 WO     0     snapshot slot, 0 to 11
 
 The tap manager takes one command at a time. A command is ignored and sets
 ``TAP_STATUS.error`` if the tap manager is busy, if ``load`` and ``snap`` are
-both 1, if ``set`` lies beyond the preset SRAM or if ``slot`` is 12 or more.
+both 1, if a load's ``set`` lies beyond the preset SRAM or a snapshot's
+``slot`` is 12 or more.
 At ``NTAPS`` 2 all sixteen sets fit in the SRAM, and at ``NTAPS`` 3 sets 14
 and 15 do not. An accepted command clears ``error``, and a write with
 neither ``load`` nor ``snap`` changes nothing.
@@ -513,22 +518,23 @@ With ``S0`` the ``clk_qtr`` edge at which a command is accepted, the tap
 manager works as follows, with tap word ``k`` of a set as defined in Tap
 words and tap sets.
 
-================== ================================== ==================================
-Edge               Preset load                        Snapshot
-================== ================================== ==================================
-S0                 accepted, ``busy`` rises           accepted, ``busy`` rises,
-                                                      ``tap_snap`` driven
-S0+2                                                  every lane copies its applied taps
-                                                      into its shadow
-S0+k+2             tap word ``k`` on the tap bus
-S0+k+4             tap word ``k`` in the lane's
-                   accumulators
-S0 + 8 x NTAPS + 1 ``busy`` falls, ``preset_done``
-                   event (S0+17 at ``NTAPS`` 2)
-S0 + 8 x NTAPS + 3 last tap word in the accumulators  last SRAM word written, ``busy``
-                                                      falls, ``snap_done`` event (S0+19
-                                                      at ``NTAPS`` 2)
-================== ================================== ==================================
+========================= ================================== ==================================
+Edge                      Preset load                        Snapshot
+========================= ================================== ==================================
+S0                        accepted, ``busy`` rises           accepted, ``busy`` rises,
+                                                             ``tap_snap`` driven
+S0+2                                                         every lane copies its applied taps
+                                                             into its shadow
+S0+k+2                    tap word ``k`` on the tap bus
+S0+k+4                    tap word ``k`` in the lane's
+                          accumulators
+S0 + 5 + j + floor(j / 3)                                    SRAM word ``j`` of the slot written
+S0 + 8 x NTAPS + 1        ``busy`` falls, ``preset_done``
+                          event (S0+17 at ``NTAPS`` 2)
+S0 + 8 x NTAPS + 3        last tap word in the accumulators  last SRAM word written, ``busy``
+                                                             falls, ``snap_done`` event (S0+19
+                                                             at ``NTAPS`` 2)
+========================= ================================== ==================================
 
 TAP_STATUS (0x0064)
 -------------------
@@ -551,15 +557,18 @@ interval  15:0 RW     0     0 off. Otherwise a snapshot is taken after every ``i
                             valid error broadcasts, into slots 0, 1 and on to 11
 ========= ==== ====== ===== ==============================================================
 
-While ``interval`` is not 0, the tap manager counts valid error broadcasts
-until twelve automatic snapshots have started. When the count reaches
+While ``interval`` is not 0, the tap manager counts valid error broadcasts,
+each at the ``clk_qtr`` edge after the broadcast register loads it, until
+twelve automatic snapshots have started. When the count reaches
 ``interval``, it restarts from 0 and the tap manager requests a snapshot into
 the next slot. The request waits while the tap manager is busy, and a host
 command that arrives at the same edge goes first. A request that falls due
-while the previous one still waits merges into it. ``auto_done`` is set when
+while the previous one still waits merges into it. One that falls due at the
+edge at which the previous one starts is a new request. ``auto_done`` is set when
 the snapshot into slot 11 finishes. Writing ``SNAP_INTERVAL`` clears the
 count, a waiting request and ``auto_done``, and restarts the sequence at slot
-0. A snapshot that is already running completes.
+0. A snapshot that is already running, or that starts at the edge at which
+the write acts, completes and sets no ``auto_done``.
 
 Lane configuration registers
 ============================
@@ -683,7 +692,8 @@ read data. The channel's ready rises in the cycle after that handshake.
 The slave performs one access at a time. When a complete write and a read
 wait in the same cycle, the write runs first, and the read starts in the
 cycle after the write response rises. A read that has started always
-finishes before a later write. A read whose address handshake falls at the
+finishes before a later write, which starts in the cycle after the read
+response rises. A read whose address handshake falls at the
 same edge as that of the last channel of a write, or later, therefore
 returns the written value.
 
@@ -698,6 +708,8 @@ at once, the response rises as follows.
 Access                              Response rises at      Effect
 =================================== ====================== ===============================================
 Top register or unmapped address    ``H0+1``               A register write takes effect at ``H0+1``.
+                                                           A read returns the register as it stands
+                                                           before ``H0+1``.
 Lane configuration write            ``H0+1``               The configuration bus loads at ``H0+1``, and
                                                            the lane register changes at ``H0+3``.
 Lane configuration read             ``H0+4``               The value is the lane register as it stands
@@ -766,10 +778,11 @@ the ``clk_qtr`` edge at which the bridge would start an SRAM window access.
        the bank being written is busy at every edge.
    * - Host and tap manager on the preset or snapshot SRAM
      - The tap manager goes first. Both ``u_preset`` and ``u_snap`` are
-       closed to the host while a command runs, and while a host command or
-       an automatic snapshot request waits, whichever SRAM the command uses.
+       closed to the host while a command runs, and while a ``TAP_CTRL``
+       write with ``load`` or ``snap`` is held for the quarter domain or an
+       automatic snapshot request waits, whichever SRAM the command uses.
        The host's access therefore waits for the whole of a preset load or
-       snapshot.
+       snapshot and starts no earlier than the edge after ``busy`` falls.
    * - AXI read and write in the same cycle
      - The write is performed first. If the write's two channels and the
        read all complete their handshakes at ``H0``, ``axi_bvalid`` rises at
@@ -804,10 +817,12 @@ the ``clk_qtr`` edge at which the bridge would start an SRAM window access.
    * - Restart and unequal ``ps_valid`` at the edge that clears the flag
      - The mismatch flag stays set.
    * - Tap manager command while busy
-     - The command is ignored and ``TAP_STATUS.error`` is set.
+     - The command is ignored and ``TAP_STATUS.error`` is set. This includes
+       a command at the edge at which ``busy`` falls.
    * - Host command and a waiting automatic snapshot at the same edge
      - The host command goes first, and the automatic snapshot waits until
-       the tap manager is idle again.
+       the tap manager is idle again. A refused host command also holds it
+       back for that edge.
    * - Automatic snapshot falling due while the previous request waits
      - The two requests merge into one snapshot.
    * - ``REC_CTRL.start`` while recording
@@ -885,7 +900,10 @@ same stages. In scan mode the synchronizers pass the pins directly.
        idle, the taps are zero and ``eq_data`` becomes 0. The recorder and
        tap manager stop, and ``ERR_COUNT``, ``REC_STATUS`` and
        ``TAP_STATUS`` read their reset values. ``STATUS.qtr_reset`` reads 1.
-       SRAM contents are kept.
+       SRAM contents are kept. SRAM writes of the recorder and the tap
+       manager due at ``S+3`` still take place, so a group taken at ``S+2``
+       is written, and a snapshot cut by the reset leaves its slot partly
+       written.
      - An SRAM window access or a command presented in the first
        ``clk_half`` cycle after the top's quarter reset stage releases is
        performed normally.
@@ -894,8 +912,8 @@ A quarter reset does not start a segment, and the NCOs keep their phase. A
 half reset does not stop a tap manager command or the recorder, but the
 reset register values stop adaptation (``ERR_CTRL.adapt_en`` 0), recording
 (``REC_CTRL.enable`` 0) and the count towards automatic snapshots
-(``SNAP_INTERVAL`` 0). A command that the register file still holds for the
-quarter domain is lost.
+(``SNAP_INTERVAL`` 0). A waiting automatic snapshot request still starts. A
+command that the register file still holds for the quarter domain is lost.
 
 Clock phase
 ===========

@@ -253,9 +253,10 @@ the broadcast error word, and the update stage forms
 
    \Delta_{o,t} = (e_o \cdot r_t) \gg \mathrm{mu\_shift}
 
-as a 24-bit value with an arithmetic shift that rounds down. The accumulator
-stage adds it, ``acc_{o,t} = sat24(acc_{o,t} + Delta_{o,t})``, when the error
-word is valid and ``ADAPT.adapt_en`` is 1. The applied tap is
+as a 24-bit value with an arithmetic shift that rounds down. The update
+register marks ``Delta_{o,t}`` valid when the error word is valid and
+``ADAPT.adapt_en`` is 1, and the accumulator stage adds a valid
+``Delta_{o,t}``, ``acc_{o,t} = sat24(acc_{o,t} + Delta_{o,t})``. The applied tap is
 ``acc[23:12]``. The step size is ``mu = 2^-mu_shift``. The rounding down adds
 a bias of half an accumulator LSB per update, which is 2^-13 of a tap LSB and
 negligible.
@@ -485,7 +486,7 @@ c4              trim out                ``x_t``, NCO phase index ``ph``
 c5              cosine                  ``c = cos(ph)``, ``x_t`` delayed
 c6              mixer 1                 partial products of ``x_t * c``
 c7              mixer 2                 ``x_t * c`` at full width
-c8              mixer out               ``x_m``
+c8              mixer out               ``x_m``, or ``x_t`` while ``MIX.mix_en`` is 0
 c9              FIR line                ``z_0`` to ``z_14``
 c10             pre-add                 ``z_k + z_(14-k)`` and ``z_7``
 c11             FIR multiply 1          partial products
