@@ -80,9 +80,7 @@
       "+test=mismatch",
       "+test=cfg_live",
       "+test=phase",
-      "+test=scan",
-      "+test=auto_snap_stop",
-      "+test=rst_qtr_queue"
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",
