@@ -51,9 +51,8 @@ The scan flush (``scripts/scan_flush.py``) shifts a pattern through every
 chain of a final netlist without cell delays. It checks that each chain is
 connected and in order, not its timing, which sign-off's shift mode checks.
 
-Flat timing (``scripts/flat_timing.tcl``) gets no ``scan_clk`` arrival in
-shift mode at the 96 registers behind each lane's hand-off clock gate,
-because OpenSTA passes no edge through a clock gate whose test enable is held
-at 1. In ``runs/flat_top_3`` the shift-mode runs measured the ``scan_clk``
-arrival at one register only and still reported a pass. The script is being
-fixed so that a register without an arrival makes the run fail.
+Flat timing (``scripts/flat_timing.tcl``) reads the kit's sequential
+libraries with the clock gate's conditional clock arc removed, because
+OpenSTA otherwise passes no ``scan_clk`` edge through a gate whose test
+enable is held at 1. A register without a propagated arrival makes the run
+fail, so every register is measured in both modes.
