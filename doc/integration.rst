@@ -18,6 +18,26 @@ read from the final database of ``runs/make_signoff_4`` (project
 measurement) and from the lane's LEF, which are the same as those of
 ``runs/top_route_3`` and ``runs/lane_route_3``.
 
+Defects of release 1.0
+======================
+
+The views of release 1.0 (commit ``add632a``) are built from the RTL of
+commit ``2d52b17``, whose top has two defects that commit ``51ac55e`` repairs
+in the RTL. The repaired top has not been laid out yet, so no views of it
+exist.
+
+* Automatic snapshots do not stop when a snapshot request falls due at the
+  ``clk_qtr`` edge at which the snapshot into slot 11 starts. This happens
+  when ``SNAP_INTERVAL`` is 1, or when a request waited behind the snapshot
+  into slot 10 (seen with ``SNAP_INTERVAL`` 13 at ``NTAPS`` 3). The tap
+  manager then writes slots 12 to 15 and goes on over slot 0, and a host
+  access to the preset or snapshot SRAM waits, and the AXI port with it,
+  until a half or quarter reset.
+* An SRAM window access that a quarter reset ends with SLVERR, at the
+  ``clk_qtr`` edge at which the bridge starts it, lets the next queued AXI
+  write change the SRAM word that its address names, although that write is
+  answered SLVERR as well.
+
 Outline and orientation
 =======================
 

@@ -25,7 +25,14 @@ release bars (`signoff run --release`), flat timing of both levels in both modes
 and FF, the hand-off clock table, the lane clock budget, the scan flush, the reset
 simulation, the measurements and the views. Release 1.0 is commit `add632a`, tagged `v1.0`;
 its design and flow files are those of `1c52d27`, and its figures come from
-`runs/make_signoff_4`. The RTL is frozen at commit `2d52b17`.
+`runs/make_signoff_4`. Release 1.0 is built from the RTL of commit `2d52b17`.
+
+**The RTL has changed since release 1.0.** Commit `51ac55e` repairs two defects of the
+top's logic (doc/integration.rst, Defects of release 1.0): automatic snapshots that did
+not stop after the twelfth, and an SRAM write that a quarter reset had refused. The
+top's testbench has a test for each that fails on the old RTL and passes on the new.
+The lane is unchanged. The top has not yet been laid out from the repaired RTL, so the
+figures below are those of release 1.0 (see Open items).
 
 ## Targets and results
 
@@ -130,6 +137,13 @@ with numpy, and the installed `signoff` command, which is the sign-off. Only
 `doc/verification.rst` the mutants that survive and what the project's own checks do
 not cover.
 
+- The top is not yet laid out from the repaired RTL of `51ac55e`, so the sign-off, views,
+  integration notes and clock table are still those of release 1.0. `make signoff` at
+  `2b4476d` and later (`runs/make_signoff_6`) rebuilds it; on the machine of that run a
+  stage takes about 2.4 times as long as in `runs/make_signoff_4`, and the run did not
+  reach the top's sign-off within a session.
+- The top's sign-off with the static crossing entry narrowed to bits 26 to 31 of each
+  lane's `cfg_rdata` has not run on a routed top yet.
 - `runs/make_signoff_4` is a run from empty that was stopped and resumed at a later
   commit; a run from an empty `build/` without a stop has not been made. The try at
   `add632a` (`runs/make_signoff_5`) ran on a machine 1.2 to 2.8 times slower a stage
