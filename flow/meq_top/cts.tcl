@@ -69,6 +69,8 @@ proc ::collect_leaves {net} {
     set inst [$iterm getInst]
     if {[regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
+      # the tree builder's dummy loads are buffers without an output net
+      if {$output eq "NULL"} continue
       set below_registers 0
       foreach load [$output getITerms] {
         if {![$load isOutputSignal] && ![regexp {^(BUF|CKBUF)} [[[$load getInst] getMaster] getName]]} {
