@@ -76,6 +76,13 @@ make_signoff_5  make signoff from an empty build/ at add632a on a slower machine
                 not finished (about 10 hours needed): the lane passes sign-off
                 with the figures of make_signoff_4; the top was in detailed
                 route (19 violations after 7 passes) when the machine went back
+make_signoff_6  make signoff for the top from the repaired RTL of 51ac55e, not
+                finished: the clock-tree hook stopped on a dummy load (fixed in
+                241ccf8); lane passes sign-off with the figures of
+                make_signoff_4; top global route overflow 0, setup +0.2 ps at
+                SS, hold +15.0 ps at FF (flow estimates); crossings pass on the
+                placed top with the narrowed cfg_rdata entry; detailed route
+                running when the record was written
 ==============  ==================================================================
 
 Routed figures use extracted parasitics and propagated clocks; hold is the

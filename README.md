@@ -139,11 +139,14 @@ not cover.
 
 - The top is not yet laid out from the repaired RTL of `51ac55e`, so the sign-off, views,
   integration notes and clock table are still those of release 1.0. `make signoff` at
-  `2b4476d` and later (`runs/make_signoff_6`) rebuilds it; on the machine of that run a
-  stage takes about 2.4 times as long as in `runs/make_signoff_4`, and the run did not
-  reach the top's sign-off within a session.
+  `241ccf8` or later rebuilds it. Its first try (`runs/make_signoff_6`) passed the lane's
+  sign-off with the figures of release 1.0 and brought the top through global route
+  (overflow 0, setup +0.2 ps at SS and hold +15.0 ps at FF as the flow estimates them);
+  on that machine a stage takes 2.1 to 2.6 times as long as in `runs/make_signoff_4`,
+  and about 8 more hours were needed.
 - The top's sign-off with the static crossing entry narrowed to bits 26 to 31 of each
-  lane's `cfg_rdata` has not run on a routed top yet.
+  lane's `cfg_rdata` has not run on a routed top yet. Sign-off's crossings check passes
+  with it on the placed top of `runs/make_signoff_6` (48 crossings).
 - `runs/make_signoff_4` is a run from empty that was stopped and resumed at a later
   commit; a run from an empty `build/` without a stop has not been made. The try at
   `add632a` (`runs/make_signoff_5`) ran on a machine 1.2 to 2.8 times slower a stage
