@@ -68,8 +68,9 @@ Results so far
 Not run
 -------
 
-The top's detailed route was at its first pass when this record was
-written; its final stage, ECO stage, sign-off, flat timing, scan flush,
+The top's detailed route ended its first pass with 11,510 violations
+(12,240 in ``runs/make_signoff_4``) and was in its second when this record
+was written; its final stage, ECO stage, sign-off, flat timing, scan flush,
 measurements, lane clock budget, clock table and views have not run. On
 this machine a stage takes 2.1 to 2.6 times as long as in
 ``runs/make_signoff_4`` (lane flow 93.2 minutes against 39.2, top clock tree
