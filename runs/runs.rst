@@ -83,6 +83,11 @@ make_signoff_6  make signoff for the top from the repaired RTL of 51ac55e, not
                 SS, hold +15.0 ps at FF (flow estimates); crossings pass on the
                 placed top with the narrowed cfg_rdata entry; detailed route
                 running when the record was written
+make_signoff_7  make signoff from an empty build/ at 6ed514f (RTL of 51ac55e),
+                without a stop, 327 min: all 14 steps pass; SIGNOFF PASS meq_lane
+                and meq_top with the release bars (top setup +5.3, hold
+                +14.2 ps); crossings pass with the narrowed cfg_rdata entry; lane
+                clock budget and clock table met; release 1.1
 ==============  ==================================================================
 
 Routed figures use extracted parasitics and propagated clocks; hold is the
