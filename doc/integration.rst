@@ -10,33 +10,33 @@ interface specification, and the function in the BROLGA-MEQ equalizer
 specification.
 
 Every figure below names the run that made it. The sign-off, timing, clock,
-power and scan figures come from ``runs/make_signoff_4``: ``make signoff``
-from an empty build folder at commit ``d2aad71``, resumed at commit
-``1c52d27`` from the top's ECO stage, which passed all its steps, its
-sign-off runs at both levels with the release bars. The placement figures are
-read from the final database of ``runs/make_signoff_4`` (project
-measurement) and from the lane's LEF, which are the same as those of
+power and scan figures come from ``runs/make_signoff_7``: ``make signoff``
+from an empty build folder at commit ``6ed514f``, without a stop, which
+passed all its steps, its sign-off runs at both levels with the release bars.
+The placement figures are read from the final database of
+``runs/make_signoff_7`` (project measurement) and from the lane's LEF, which are the same as those of
 ``runs/top_route_3`` and ``runs/lane_route_3``.
 
-Defects of release 1.0
-======================
+Changes from release 1.0
+========================
 
-The views of release 1.0 (commit ``add632a``) are built from the RTL of
-commit ``2d52b17``, whose top has two defects that commit ``51ac55e`` repairs
-in the RTL. The repaired top has not been laid out yet, so no views of it
-exist.
+Release 1.1 is built from the RTL of commit ``51ac55e``, in which two units of
+the top's own logic differ from release 1.0 (commit ``add632a``, RTL of commit
+``2d52b17``). The lane, the ports, the outline, the pins and the supply straps
+are the same. Views of release 1.0 carry the two defects below and are
+replaced by those of release 1.1.
 
-* Automatic snapshots do not stop when a snapshot request falls due at the
-  ``clk_qtr`` edge at which the snapshot into slot 11 starts. This happens
-  when ``SNAP_INTERVAL`` is 1, or when a request waited behind the snapshot
-  into slot 10 (seen with ``SNAP_INTERVAL`` 13 at ``NTAPS`` 3). The tap
-  manager then writes slots 12 to 15 and goes on over slot 0, and a host
-  access to the preset or snapshot SRAM waits, and the AXI port with it,
-  until a half or quarter reset.
-* An SRAM window access that a quarter reset ends with SLVERR, at the
-  ``clk_qtr`` edge at which the bridge starts it, lets the next queued AXI
-  write change the SRAM word that its address names, although that write is
-  answered SLVERR as well.
+* Automatic snapshots stop after the twelfth. In release 1.0 they did not stop
+  when a snapshot request fell due at the ``clk_qtr`` edge at which the
+  snapshot into slot 11 started (``SNAP_INTERVAL`` 1, or a request that waited
+  behind the snapshot into slot 10). The tap manager then wrote slots 12 to 15
+  and went on over slot 0, and a host access to the preset or snapshot SRAM
+  waited, and the AXI port with it, until a half or quarter reset.
+* An SRAM window access that a quarter reset ends with SLVERR writes no SRAM
+  word. In release 1.0, when the quarter reset began at the ``clk_qtr`` edge at
+  which the bridge started the access, the next queued AXI write changed the
+  SRAM word that its address named, although that write was answered SLVERR
+  as well.
 
 Outline and orientation
 =======================
@@ -69,7 +69,7 @@ Instance                         Lower left corner, um   Orientation   Size, um
 
 The channels between lanes are 4.05 um wide, the channels between the SRAMs of
 a pair 10.8 um, and the band between the lanes and the SRAM row 11.988 um
-(``runs/make_signoff_4``, project measurement).
+(``runs/make_signoff_7``, project measurement).
 
 Pins
 ====
@@ -132,7 +132,7 @@ Lane partition
 --------------
 
 The lane's views are handed off with the block's. The lane is 69.39 x
-138.78 um (``runs/make_signoff_4``). Its signal pins are on M5, one
+138.78 um (``runs/make_signoff_7``). Its signal pins are on M5, one
 track wide and 0.192 um long, and its supply pins are 26 M6 straps for each of
 VDD and VSS, 0.288 um wide, every 5.4 um, across x = 1.08 to 68.31 um.
 
@@ -169,23 +169,23 @@ The specification limits the insertion delay at the latest register to
 neighbours balance their clocks to the block's insertion delay. Every port
 budget counts from the mean arrival at the registers, so a neighbour balances
 to the mean. The figures below are from the flat timing of the routed top
-with the routed lanes in ``runs/make_signoff_4``, as its hand-off clock table
+with the routed lanes in ``runs/make_signoff_7``, as its hand-off clock table
 (``doc/clock_table.rst``) gives them.
 
 ============= ========================= ========================= ===========
 Clock         SS min / mean / max, ps   FF min / mean / max, ps   Limit, ps
 ============= ========================= ========================= ===========
-``clk_core``  459.2 / 479.0 / 507.6     281.5 / 303.8 / 317.2     600
-``clk_half``  453.0 / 463.7 / 516.0     286.2 / 295.0 / 325.9     710
-``clk_qtr``   460.1 / 472.4 / 513.1     285.9 / 295.9 / 323.3     710
-``scan_clk``  464.7 / 487.7 / 527.7     288.5 / 308.1 / 332.9     none
+``clk_core``  465.8 / 476.6 / 508.0     283.2 / 302.6 / 318.7     600
+``clk_half``  454.1 / 464.4 / 506.8     287.3 / 295.9 / 313.3     710
+``clk_qtr``   461.3 / 470.9 / 513.0     287.5 / 294.6 / 321.1     710
+``scan_clk``  465.4 / 485.4 / 524.2     290.0 / 306.8 / 327.9     none
 ============= ========================= ========================= ===========
 
-The skew within a clock is at most 63.0 ps at SS (``clk_half`` and
-``scan_clk``) and 44.3 ps at FF (``scan_clk``) against 100 ps, and crossing
-register pairs are within -48.3 to +37.0 ps at SS and -29.0 to +28.4 ps at FF
-against 60 ps (``runs/make_signoff_4``). Sign-off, which times the lanes by
-their timing views, passes its clock checks (``runs/make_signoff_4``).
+The skew within a clock is at most 58.8 ps at SS (``scan_clk``) and 37.9 ps
+at FF (``scan_clk``) against 100 ps, and crossing register pairs are within
+-27.2 to +34.4 ps at SS and -16.0 to +26.5 ps at FF against 60 ps
+(``runs/make_signoff_7``). Sign-off, which times the lanes by their timing
+views, passes its clock checks (``runs/make_signoff_7``).
 
 Phase of the divided clocks and ``div_sync``
 --------------------------------------------
@@ -285,7 +285,7 @@ does not count the clock latency, and they have no hold check. The margins
 that the budgets leave inside the block are derived in the equalizer
 specification (Sizes and margins). Sign-off's sdc and constrained checks pass
 with these budgets, and slack passes at every port in both modes
-(``runs/make_signoff_4``).
+(``runs/make_signoff_7``).
 
 Resets
 ======
@@ -345,8 +345,8 @@ The block has 36 scan chains of SDFH scan flip-flops, 32 in the lanes and
 four in the top's own logic. Every chain stays within one clock tree, so no
 chain has a lockup latch. The SRAMs and the clock generator's enable register
 for the ``clk_core`` gate (``u_clkgen/u_core_en``) are on no chain. The chain
-lengths are those of the routed top of ``runs/make_signoff_4``, whose scan flush
-shifts every chain (27,077 flip-flops in 1,173 shift cycles of 10 ns) and
+lengths are those of the routed top of ``runs/make_signoff_7``, whose scan flush
+shifts every chain (27,123 flip-flops in 1,173 shift cycles of 10 ns) and
 passes.
 
 ================================ ====================== ===================== ==========================
@@ -359,7 +359,7 @@ lane ``i``, chain 4i+3           ``scan_in[4i+3]``      ``clk_qtr``           77
 top, chains 32 and 33            ``scan_in[32]``,       ``clk_core``          864 and 865
                                  ``[33]``
 top, chain 34                    ``scan_in[34]``        ``clk_half``          273
-top, chain 35                    ``scan_in[35]``        ``clk_qtr``           747
+top, chain 35                    ``scan_in[35]``        ``clk_qtr``           793
 ================================ ====================== ===================== ==========================
 
 Each chain leaves on ``scan_out`` of the same index. The scan flip-flops have
@@ -409,11 +409,11 @@ Each SRAM is counted at 3 mW.
 ============================== ================= =========================
 Figure                         Value             Run
 ============================== ================= =========================
-static IR drop, top, VDD       1.22% (limit 2%)  ``runs/make_signoff_4``
-static IR drop, top, VSS       1.02% (limit 2%)  ``runs/make_signoff_4``
-static IR drop, lane           passes (limit 1%) ``runs/make_signoff_4``
-power, whole block             136.7 mW          ``runs/make_signoff_4``
-power, one lane                11.22 mW          ``runs/make_signoff_4``
+static IR drop, top, VDD       1.07% (limit 2%)  ``runs/make_signoff_7``
+static IR drop, top, VSS       0.96% (limit 2%)  ``runs/make_signoff_7``
+static IR drop, lane           passes (limit 1%) ``runs/make_signoff_7``
+power, whole block             136.7 mW          ``runs/make_signoff_7``
+power, one lane                11.22 mW          ``runs/make_signoff_7``
 ============================== ================= =========================
 
 The power comes from the activity of the top testbench's sustained workload
@@ -448,7 +448,7 @@ figures rest on that model and are therefore estimates.
   and at FF, in sign-off and in flat timing. The SRAM's delays take a 10%
   derate each way in place of a corner view.
 * The arcs of the block's Liberty views that pass an SRAM.
-* The block's power (136.7 mW) and its static IR drop (1.22% and 1.02%).
+* The block's power (136.7 mW) and its static IR drop (1.07% and 0.96%).
 
 Gate-level simulation uses the project's model of the SRAM, in which a write
 replaces the word (the kit's model ORs it in). LVS takes the SRAMs as black
@@ -457,22 +457,21 @@ boxes by their LEF pins.
 What was run
 ============
 
-The following was run by ``runs/make_signoff_4``: ``make signoff`` from an
-empty build folder at commit ``d2aad71``, which built the lane and the top
-through its final stage and stopped in the top's ECO stage, and again at
-commit ``1c52d27``, which ran the ECO stage and each check below on what was
-built.
+The following was run by ``runs/make_signoff_7``: ``make signoff`` from an
+empty build folder at commit ``6ed514f``, without a stop, which built both
+levels, the top from the RTL of commit ``51ac55e``, and ran each check below
+on what was built.
 
 * The whole sign-off of the lane with the release bars, which passes
   (``SIGNOFF PASS meq_lane``, 28 checks): setup +26.8 ps at SS, hold
   +10.9 ps.
 * The whole sign-off of the top with the release bars, which passes
-  (``SIGNOFF PASS meq_top``, 30 checks): setup +11.8 ps at SS, hold +14.3 ps;
+  (``SIGNOFF PASS meq_top``, 30 checks): setup +5.3 ps at SS, hold +14.2 ps;
   DRC, LVS, gate-level simulation and the levels check included.
 * Flat timing of both levels in both modes at SS and FF, with every register
   measured, and the hand-off clock table, which meets every limit. No
   endpoint fails in any clock pair.
-* The scan flush of both final netlists (36 chains and 27,077 flip-flops in
+* The scan flush of both final netlists (36 chains and 27,123 flip-flops in
   the top, 4 chains and 3,041 flip-flops in the lane), the four-state reset
   simulation of both levels, the measurements, and ``make views``.
 * The lane clock budget check at SS and FF, which passes at every lane.

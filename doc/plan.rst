@@ -1193,8 +1193,9 @@ SRAM enables last), and release 1.0 is built from it. Commit ``51ac55e``
 changes two units of the top after failing tests: ``meq_tapmgr`` stops counting
 broadcasts at the edge at which the automatic snapshot into slot 11 starts,
 and ``meq_bridge`` holds an SRAM window access from its start edge and drops
-its write-back while the quarter reset stage is active. The lane's RTL is
-that of ``2d52b17``. The runs on the frozen RTL
+its write-back while the quarter reset stage is active. Release 1.1 is built
+from the RTL of ``51ac55e`` (``runs/make_signoff_7``). The lane's RTL is that
+of ``2d52b17``. The runs on the frozen RTL
 (placements ``runs/top_place_5`` and ``runs/top_place_6``, clock trees
 ``runs/top_cts_3`` and ``runs/top_cts_4``, routed tops ``runs/top_route_1``
 and ``runs/top_route_2``, sign-off ``runs/signoff_top_1`` and

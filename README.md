@@ -11,54 +11,48 @@ the tap presets, the tap snapshots and the AXI4-Lite register file. The design i
 implemented in ASAP7 at 1.0 GHz, with eight copies of the hardened lane `meq_lane` in a
 row in the top `meq_top`.
 
-<img src="runs/make_signoff_4/top_final.png" alt="The routed top, cells coloured by unit" width="560">
+<img src="runs/make_signoff_7/top_final.png" alt="The routed top, cells coloured by unit" width="560">
 
-The picture shows the routed `meq_top` of `runs/make_signoff_4`. The eight lanes stand in
+The picture shows the routed `meq_top` of `runs/make_signoff_7`. The eight lanes stand in
 grey along the south edge and the ten SRAMs along the north edge. The top's own cells
 are coloured by unit.
 
-**Status: release 1.0, signed off at both levels.** `make signoff` (`runs/make_signoff_4`)
-built both levels from an empty `build/` at commit `d2aad71`, stopped in the top's ECO
-stage, and was resumed at commit `1c52d27`, which changed only that stage; the resumed
-run passed all 14 steps: `SIGNOFF PASS meq_lane` and `SIGNOFF PASS meq_top` with the
-release bars (`signoff run --release`), flat timing of both levels in both modes at SS
-and FF, the hand-off clock table, the lane clock budget, the scan flush, the reset
-simulation, the measurements and the views. Release 1.0 is commit `add632a`, tagged `v1.0`;
-its design and flow files are those of `1c52d27`, and its figures come from
-`runs/make_signoff_4`. Release 1.0 is built from the RTL of commit `2d52b17`.
-
-**The RTL has changed since release 1.0.** Commit `51ac55e` repairs two defects of the
-top's logic (doc/integration.rst, Defects of release 1.0): automatic snapshots that did
-not stop after the twelfth, and an SRAM write that a quarter reset had refused. The
-top's testbench has a test for each that fails on the old RTL and passes on the new.
-The lane is unchanged. The top has not yet been laid out from the repaired RTL, so the
-figures below are those of release 1.0 (see Open items).
+**Status: release 1.1, signed off at both levels.** `make signoff` (`runs/make_signoff_7`)
+built both levels from an empty `build/` at commit `6ed514f` without a stop and passed
+all 14 steps: `SIGNOFF PASS meq_lane` and `SIGNOFF PASS meq_top` with the release bars
+(`signoff run --release`), flat timing of both levels in both modes at SS and FF, the
+hand-off clock table, the lane clock budget, the scan flush, the reset simulation, the
+measurements and the views. Release 1.1 is tagged `v1.1` on the commit that records
+that run; its design and flow files are those of `6ed514f`, and its RTL that of
+`51ac55e`, which repairs two defects of the top's logic in release 1.0 (integration
+notes, Changes from release 1.0). Release 1.0 (`v1.0`, commit `add632a`, RTL of
+`2d52b17`) is replaced by it.
 
 ## Targets and results
 
-All figures are from `runs/make_signoff_4` (design files of commit `1c52d27`), unless
-the row says otherwise. Figures of the flow's own timing are not sign-off figures.
+All figures are from `runs/make_signoff_7` (commit `6ed514f`), unless the row says
+otherwise. Figures of the flow's own timing are not sign-off figures.
 
 | Target | Specification | Result |
 |---|---|---|
 | Lane sign-off | `SIGNOFF PASS` | PASS with the release bars, 28 checks |
 | Top sign-off | `SIGNOFF PASS` | PASS with the release bars, 30 checks, DRC, LVS, gate-level simulation and the levels check included |
 | Lane timing | 1.0 GHz, setup at SS (0.63 V, 100 C), hold at SS and FF | setup +26.8 ps, hold +10.9 ps, with the lane clock budget as inter-clock uncertainty |
-| Top timing | as the lane | setup +11.8 ps at SS, hold +14.3 ps |
-| Flat timing, both levels | as the lane, every register measured in both modes | passes in func and shift at SS and FF: top setup +11.8 ps at SS, hold +10.9 ps at FF in func and +7.7 ps in shift |
+| Top timing | as the lane | setup +5.3 ps at SS, hold +14.2 ps |
+| Flat timing, both levels | as the lane, every register measured in both modes | passes in func and shift at SS and FF: top setup +5.3 ps at SS, hold +10.9 ps at FF in func and +5.9 ps in shift |
 | Lane clock budget | the top keeps the budget of the lane's constraints at every lane's pins | met at SS and FF |
 | Throughput | 8 GS/s in, 4 GS/s out | 8.0 in, 4.0 out |
 | Adaptation loop | at most 40 `clk_core` cycles (10 `clk_qtr`) | 30 measured at the ports (29 by design) |
 | Lane size | plan 42,724 synthesized cells (first estimate 27,000 placed) | 42,724 synthesized, 42,613 routed standard cells, size check passes |
-| Top size | plan 26,210 synthesized cells (first estimate 15,000 placed) | 26,210 synthesized, 32,775 routed standard cells of its own, size check passes |
+| Top size | plan 26,210 synthesized cells (first estimate 15,000 placed) | 26,382 synthesized, 32,854 routed standard cells of its own, size check passes |
 | Lane floorplan | 58% utilization, twice as tall as wide, M1 to M6; die 9,440 to 9,820 um2 | 69.39 x 138.78 um (9,629.9 um2), 5,408.9 um2 of cells in a 9,185 um2 core, 59.37% with taps, sign-off's routing check passes |
 | Top channels | at most 12 um, signals on M1 to M7, power on M8 and M9 | widest channel 11.988 um, die 605.232 x 210.060 um, sign-off's routing check passes |
-| SLVT share | at most 35% of cells | lane 28.02% (11,940 of 42,613), top 21.35% (6,996 of 32,775) |
-| Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 507.6 ps (`clk_core`), 516.0 ps (`clk_half`), 513.1 ps (`clk_qtr`) |
-| Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 63.0 ps (SS) and 44.3 ps (FF); crossing pairs -48.3 to +37.0 ps (SS), -29.0 to +28.4 ps (FF) |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.22%, VSS 1.02% (estimate: SRAM power as stated) |
+| SLVT share | at most 35% of cells | lane 28.02% (11,940 of 42,613), top 22.87% (7,513 of 32,854) |
+| Insertion delay | 600 ps `clk_core`, 710 ps divided clocks | latest register at SS 508.0 ps (`clk_core`), 506.8 ps (`clk_half`), 513.0 ps (`clk_qtr`) |
+| Skew | 100 ps within a clock, 60 ps at crossing pairs | within a clock at most 58.8 ps (SS) and 37.9 ps (FF); crossing pairs -27.2 to +34.4 ps (SS), -16.0 to +26.5 ps (FF) |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane passes, top VDD 1.07%, VSS 0.96% (estimate: SRAM power as stated) |
 | Power | reported | 136.7 mW for the block, 11.22 mW for one lane (estimate: SRAM power as stated) |
-| Scan | four chains a lane, four in the top, flushed | all 36 chains (27,077 flip-flops) flush on the routed top, the lane's 4 chains (3,041) on the routed lane |
+| Scan | four chains a lane, four in the top, flushed | all 36 chains (27,123 flip-flops) flush on the routed top, the lane's 4 chains (3,041) on the routed lane |
 | Verification | 90% lines and branches, mutants 26 of 30 and 14 of 20 | lane 98.5% lines, 97.9% branches, mutants 28 of 30 and 19 of 20; top 99.6% lines, 99.7% branches, mutants 26 of 30 and 18 of 20 |
 
 The planned sizes are the sizes measured at `NTAPS` 2, which replace the first estimates
@@ -67,14 +61,11 @@ planned size of 54,000 synthesized cells for the lane and 30,000 for the top.
 
 ### Closing run
 
-`runs/make_signoff_4`: `make signoff` from an empty `build/` at commit `d2aad71` ran the
-lane (39.2 minutes) and the top through its final stage (136.1 minutes, 64.8 of them in
-detailed routing) and stopped in the top's ECO stage with DRT-1231. Resumed at
-`1c52d27`, which destroys every signal wire ahead of the ECO's detailed route, it ran
-the ECO stage (134.7 minutes, two rounds) and the sign-off and checks, and passed all
-14 steps. The record gives the figures of each step, and
-`runs/make_signoff_3/record.rst` the cause that `d2aad71` fixes: the clock trunks'
-coupling to signal wires at minimum spacing.
+`runs/make_signoff_7`: `make signoff` from an empty `build/` in a fresh clone at commit
+`6ed514f`, without a stop, in 327 minutes: the lane 36.9, the top's flow 259.1 (56.7 in
+detailed routing and 130.4 in the ECO stage, two rounds), and the sign-off and checks
+after it. All 14 steps passed. The record gives the figures of each step.
+`runs/make_signoff_4` is the closing run of release 1.0.
 
 ## Commands
 
@@ -137,25 +128,15 @@ with numpy, and the installed `signoff` command, which is the sign-off. Only
 `doc/verification.rst` the mutants that survive and what the project's own checks do
 not cover.
 
-- The top is not yet laid out from the repaired RTL of `51ac55e`, so the sign-off, views,
-  integration notes and clock table are still those of release 1.0. `make signoff` at
-  `241ccf8` or later rebuilds it. Its first try (`runs/make_signoff_6`) passed the lane's
-  sign-off with the figures of release 1.0 and brought the top through global route
-  (overflow 0, setup +0.2 ps at SS and hold +15.0 ps at FF as the flow estimates them);
-  on that machine a stage takes 2.1 to 2.6 times as long as in `runs/make_signoff_4`,
-  and about 8 more hours were needed.
-- The top's sign-off with the static crossing entry narrowed to bits 26 to 31 of each
-  lane's `cfg_rdata` has not run on a routed top yet. Sign-off's crossings check passes
-  with it on the placed top of `runs/make_signoff_6` (48 crossings).
-- `runs/make_signoff_4` is a run from empty that was stopped and resumed at a later
-  commit; a run from an empty `build/` without a stop has not been made. The try at
-  `add632a` (`runs/make_signoff_5`) ran on a machine 1.2 to 2.8 times slower a stage
-  and would have needed about 10 hours; it passed the lane's sign-off with the same
-  figures as `runs/make_signoff_4` and was in the top's detailed route when the
-  machine was given back.
-  The top's detailed route (65 minutes with the clock nets' spacing rule, over two
-  hours on the slower machine) and its ECO stage (two rounds, each a full detailed
-  route) take most of the time.
+- Nothing of release 1.1 is open in its sign-off: both levels pass with the release bars
+  in one run from empty (`runs/make_signoff_7`). The top's setup slack at SS is
+  +5.3 ps, against +11.8 ps in release 1.0; the worst path runs from `clk_core` into
+  `clk_qtr`. No ECO or metal-change script exists outside the flow; the top's ECO
+  stage is part of `make signoff`.
+- The top's detailed route (57 minutes) and its ECO stage (130 minutes, two rounds, each
+  a full detailed route) take most of the 327 minutes of `make signoff`; on a machine
+  2.1 to 2.6 times slower a stage (`runs/make_signoff_5`, `runs/make_signoff_6`) the
+  run needs about 10 hours.
 - The lanes' timing views give each input pin one setup and one hold time, written for
   one input slew (scalar constraints, as OpenSTA's `write_timing_model` writes them;
   read in `meq_lane_fast.lib` of `runs/make_signoff_5`), so the top's sign-off does
